@@ -17,15 +17,18 @@ export PDK_ROOT FLOW_HOME
         ci-flow early clean-layout FORCE
 all: layout handoff
 
-# ---------------------------------------------------------------- SRAM views
+# ---------------------------------------------------------------- run-time views
+# The standard-cell LEF with the antenna diode as sign-off reads it, and the
+# SRAMs' LEF and Liberty for the flow (scripts/layout_views.tcl says why)
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_SOURCES := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef $(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
-VIEW_FILES   := $(foreach f,$(SRAM_SOURCES),$(FLOW_BUILD)/views/$(notdir $(f)))
+VIEW_SOURCES := $(CELL_LEF) $(SRAM_SOURCES)
+VIEW_FILES   := $(foreach f,$(VIEW_SOURCES),$(FLOW_BUILD)/views/$(notdir $(f)))
 
 views: $(FLOW_BUILD)/views.sum
 
-$(FLOW_BUILD)/views.sum: scripts/sram_views.tcl $(SRAM_SOURCES)
-	$(TCLSH) scripts/sram_views.tcl $(FLOW_BUILD)/views $(SRAM_SOURCES)
+$(FLOW_BUILD)/views.sum: scripts/layout_views.tcl $(VIEW_SOURCES)
+	$(TCLSH) scripts/layout_views.tcl $(FLOW_BUILD)/views $(VIEW_SOURCES)
 	sha256sum $(VIEW_FILES) > $@
 
 # ---------------------------------------------------------------- layout stages
@@ -93,10 +96,10 @@ layout:       gds eco-gds final-picture antenna-audit
 
 # ---------------------------------------------------------------- GDS
 # The DEF is streamed from its own folder with the kit's cell layouts and the
-# SRAMs' GDS. The LEF files are passed in full, SRAMs from the run-time views.
+# SRAMs' GDS. The LEF files are passed in full, as the stages read them.
 KLAYOUT      ?= klayout
 STREAM_TECH  := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
-STREAM_LEFS  := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(SRAM_MASTERS),$(abspath $(FLOW_BUILD))/views/$(m).lef)
+STREAM_LEFS  := $(TECH_LEF) $(abspath $(FLOW_BUILD))/views/$(notdir $(CELL_LEF)) $(foreach m,$(SRAM_MASTERS),$(abspath $(FLOW_BUILD))/views/$(m).lef)
 STREAM_CELLS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 
 gds:     $(FLOW_BUILD)/9_finish.gds

@@ -10,7 +10,8 @@ set thread_count    8
 set kit_dir         $::env(PDK_ROOT)/sky130A/libs.ref
 set platform_dir    $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef        $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef        $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# Run-time copy of the cell LEF: the diode as sign-off's antenna check reads it
+set cell_lef        $build_dir/views/sky130_fd_sc_hd.lef
 set slow_lib        $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib        $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 

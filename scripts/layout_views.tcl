@@ -1,8 +1,8 @@
 #!/usr/bin/env tclsh
 # ============================================================================
-# sram_views.tcl  Run-time SRAM views for the layout flow
+# layout_views.tcl  Run-time cell and SRAM views for the layout flow
 # ============================================================================
-# Usage: tclsh scripts/sram_views.tcl OUT_DIR LEF_OR_LIB ...
+# Usage: tclsh scripts/layout_views.tcl OUT_DIR LEF_OR_LIB ...
 
 lassign $argv out_dir
 set sources [lrange $argv 1 end]
@@ -28,6 +28,35 @@ proc lef_copy {source target} {
     close $out
 }
 
+# Standard-cell LEF: the antenna diode as sign-off sees it
+# The kit's cell LEF gives the diode's pin a gate area of 0.4347 um2 besides
+# its diffusion area; the flow platform's LEF, by which sign-off judges
+# antennas, gives it the diffusion area only. With the gate area, every diode
+# that the router's repair adds also lowers the net's ratio, so that repair
+# stops short of sign-off's rules. The copy drops that one line; all other
+# antenna values of the two LEFs are equal.
+proc cell_lef_copy {source target} {
+    set in [open $source r]
+    set out [open $target w]
+    set macro ""
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+            set macro $name
+        }
+        if {$macro eq "sky130_fd_sc_hd__diode_2" && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+            incr dropped
+            continue
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$dropped != 1} {
+        error "expected one gate area on the diode in $source, found $dropped"
+    }
+}
+
 # Liberty: drop the 0.04 ns transition limit on input pins
 # No cell of the library can meet it, and repair stops on it. The SDC sets
 # its own limit on these pins instead.
@@ -51,9 +80,10 @@ proc lib_copy {source target} {
 
 foreach source $sources {
     set target [file join $out_dir [file tail $source]]
-    switch -- [file extension $source] {
-        .lef    { lef_copy $source $target }
-        .lib    { lib_copy $source $target }
+    switch -glob -- [file tail $source] {
+        sky130_fd_sc_hd.lef { cell_lef_copy $source $target }
+        *.lef   { lef_copy $source $target }
+        *.lib   { lib_copy $source $target }
         default { error "unknown view $source" }
     }
     puts "wrote $target"
