@@ -196,10 +196,13 @@ $(HANDOFF_DIR)/orris_ce.gds: $(FLOW_BUILD)/10_eco.gds
 
 # ---------------------------------------------------------------- sign-off
 # Every result from a clean checkout to GDS, ECO included, then the sign-off
-# command and the project's own checks
+# command and the project's own checks. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the same run.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: layout handoff
-	signoff run signoff/orris_ce.toml --out build/signoff/orris_ce; \
+	signoff run signoff/orris_ce.toml --out build/signoff/orris_ce $(SIGNOFF_FLAGS); \
 	    status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # ---------------------------------------------------------------- landing checks
