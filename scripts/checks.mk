@@ -76,11 +76,15 @@ own-checks-withdrawn: $(DONT_USE_FILE)
 	    $(SHELL) $(CHECKS_DIR)/withdrawn.sh $(WITHDRAWN_NETLISTS)
 
 # ---------------------------------------------------------------- placed cells
+# The planned size of the Orris-CE specification, section 2.2
 CELL_COUNT_DEF ?= $(PLACED_DEF)
-CELL_PLAN      ?= 38000
+CELL_PLAN      ?= 61250
+CELL_ABOVE_PCT ?= 5
+CELL_BELOW_PCT ?= 20
 
 own-checks-cell-count:
 	@$(CHECK_VIEWS) CHECK_DEF="$(CELL_COUNT_DEF)" CELL_PLAN=$(CELL_PLAN) \
+	CELL_ABOVE_PCT=$(CELL_ABOVE_PCT) CELL_BELOW_PCT=$(CELL_BELOW_PCT) \
 	    $(CHECK_RUN) cell-count $(CHECKS_BUILD)/cell_count.log $(CHECK_TIMEOUT) \
 	    $(OPENROAD) -no_splash -exit $(CHECKS_DIR)/cell_count.tcl
 
@@ -161,8 +165,10 @@ own-checks-selftest:
 	    $(SELFTEST) own-checks-withdrawn WITHDRAWN_NETLISTS=$(CHECK_CASES)/withdrawn_bad.v || status=1; \
 	$(EXPECT_FAIL) withdrawn-missing 'withdrawn FAIL .* 1 missing' \
 	    $(SELFTEST) own-checks-withdrawn WITHDRAWN_NETLISTS=$(CHECK_CASES)/absent.v || status=1; \
-	$(EXPECT_FAIL) cell-count 'cell-count FAIL [0-9]+ placed' \
+	$(EXPECT_FAIL) cell-count 'cell-count FAIL [0-9]+ placed .* below the bounds' \
 	    $(SELFTEST) own-checks-cell-count CELL_COUNT_DEF=$(CHECK_CASES)/tiny.def || status=1; \
+	$(EXPECT_FAIL) cell-count-above 'cell-count FAIL [0-9]+ placed .* above the bounds' \
+	    $(SELFTEST) own-checks-cell-count CELL_COUNT_DEF=$(CHECK_CASES)/tiny.def CELL_PLAN=10 || status=1; \
 	$(EXPECT_FAIL) clock-slew 'clock-slew FAIL [1-9][0-9]* of [0-9]+ mode and corner pairs over the limit, 0 not finished' \
 	    $(SELFTEST) own-checks-clock-slew CLOCK_SLEW_DEF=$(CHECK_CASES)/tiny.def \
 	    CLOCK_SLEW_SDC=$(CHECK_CASES)/clock_limit.sdc CLOCK_SLEW_SPEF=$(CHECK_CASES)/tiny.spef || status=1; \

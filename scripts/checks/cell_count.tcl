@@ -1,12 +1,13 @@
 # ============================================================================
-# cell_count.tcl  Placed cells within 0.5 to 1.5 times the plan
+# cell_count.tcl  Placed cells against the planned size
 # ============================================================================
-# Run in openroad. The count is a report figure and the design target is
-# only approximate, so the bounds are wide.
 
 source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] unit_sizes.tcl]
 
 set plan  [setting CELL_PLAN]
+set above [setting CELL_ABOVE_PCT]
+set below [setting CELL_BELOW_PCT]
 set block [read_layout]
 
 set placed   0
@@ -26,8 +27,23 @@ if {$unplaced > 0} {
     exit 1
 }
 
-set ratio [expr {double($placed) / $plan}]
-set met [expr {$ratio >= 0.5 && $ratio <= 1.5}]
-puts [format "cell-count %s %d placed cells (fill, tap and decap aside), %+.2f%% against %d, bounds 0.5 to 1.5 times" \
-    [expr {$met ? "PASS" : "FAIL"}] $placed [expr {100.0 * ($ratio - 1.0)}] $plan]
-exit [expr {!$met}]
+# ---------------------------------------------------------------- units
+print_unit_sizes [unit_sizes $block]
+
+# ---------------------------------------------------------------- verdict
+# The plan is a measured size, so a rise over it is a change to explain. A
+# count far below it means that synthesis or the flow lost logic.
+set change [expr {100.0 * ($placed - $plan) / $plan}]
+if {$change > $above} {
+    set verdict "FAIL"
+    set side "above"
+} elseif {$change < -$below} {
+    set verdict "FAIL"
+    set side "below"
+} else {
+    set verdict "PASS"
+    set side "within"
+}
+puts [format "cell-count %s %d placed cells (fill, tap and decap aside), %+.2f%% against the plan of %d, %s the bounds of -%s%% to +%s%%" \
+    $verdict $placed $change $plan $side $below $above]
+exit [expr {$verdict ne "PASS"}]
