@@ -27,7 +27,7 @@ PLACED_DEF     ?= $(CHECKS_FLOW)/6_place_detail.def
 FINAL_DEF      ?= $(CHECKS_FLOW)/10_eco.def
 
 # ---------------------------------------------------------------- targets
-OWN_CHECKS := utilization hold-buffers withdrawn cell-count clock-slew scan-shift four-state
+OWN_CHECKS := utilization hold-buffers withdrawn cell-count scan-enable clock-slew scan-shift four-state
 
 .PHONY: own-checks own-checks-selftest $(addprefix own-checks-,$(OWN_CHECKS))
 
@@ -87,6 +87,14 @@ own-checks-cell-count:
 	CELL_ABOVE_PCT=$(CELL_ABOVE_PCT) CELL_BELOW_PCT=$(CELL_BELOW_PCT) \
 	    $(CHECK_RUN) cell-count $(CHECKS_BUILD)/cell_count.log $(CHECK_TIMEOUT) \
 	    $(OPENROAD) -no_splash -exit $(CHECKS_DIR)/cell_count.tcl
+
+# ---------------------------------------------------------------- scan enable
+SCAN_ENABLE_DEF ?= $(FINAL_DEF)
+
+own-checks-scan-enable:
+	@$(CHECK_VIEWS) CHECK_DEF="$(SCAN_ENABLE_DEF)" SCAN_ENABLE_PORT=scan_en \
+	    $(CHECK_RUN) scan-enable $(CHECKS_BUILD)/scan_enable.log $(CHECK_TIMEOUT) \
+	    $(OPENROAD) -no_splash -exit $(CHECKS_DIR)/scan_enable.tcl
 
 # ---------------------------------------------------------------- clock-pin slew
 # CORNER in the parasitics path is replaced by each corner's name
@@ -169,6 +177,8 @@ own-checks-selftest:
 	    $(SELFTEST) own-checks-cell-count CELL_COUNT_DEF=$(CHECK_CASES)/tiny.def || status=1; \
 	$(EXPECT_FAIL) cell-count-above 'cell-count FAIL [0-9]+ placed .* above the bounds' \
 	    $(SELFTEST) own-checks-cell-count CELL_COUNT_DEF=$(CHECK_CASES)/tiny.def CELL_PLAN=10 || status=1; \
+	$(EXPECT_FAIL) scan-enable 'scan-enable FAIL [1-9][0-9]* of [0-9]+ SCE pins' \
+	    $(SELFTEST) own-checks-scan-enable SCAN_ENABLE_DEF=$(CHECK_CASES)/scan_enable_bad.def || status=1; \
 	$(EXPECT_FAIL) clock-slew 'clock-slew FAIL [1-9][0-9]* of [0-9]+ mode and corner pairs over the limit, 0 not finished' \
 	    $(SELFTEST) own-checks-clock-slew CLOCK_SLEW_DEF=$(CHECK_CASES)/tiny.def \
 	    CLOCK_SLEW_SDC=$(CHECK_CASES)/clock_limit.sdc CLOCK_SLEW_SPEF=$(CHECK_CASES)/tiny.spef || status=1; \
