@@ -88,6 +88,12 @@ own-checks-cell-count:
 	    $(CHECK_RUN) cell-count $(CHECKS_BUILD)/cell_count.log $(CHECK_TIMEOUT) \
 	    $(OPENROAD) -no_splash -exit $(CHECKS_DIR)/cell_count.tcl
 
+# The same unit rows for the synthesized netlist, without a verdict
+.PHONY: unit-sizes
+unit-sizes:
+	@set -o pipefail; $(CHECK_VIEWS) UNIT_SIZES_MAIN=1 UNIT_NETLIST="$(SYNTH_NETLIST)" UNIT_TOP=orris_ce \
+	    $(OPENROAD) -no_splash -exit $(CHECKS_DIR)/unit_sizes.tcl | grep -E '^  '
+
 # ---------------------------------------------------------------- scan enable
 SCAN_ENABLE_DEF ?= $(FINAL_DEF)
 
