@@ -66,9 +66,10 @@ if {$mode ne "func"} {
         foreach side {max min} {
             set worst [lindex [sta::find_timing_paths -path_delay $side -to $scan_data \
                 -group_path_count 1 -endpoint_path_count 1] 0]
-            puts [format "  %s %s slack at %d SCD pins: %.3f ns at %s" $mode \
-                [dict get {max setup min hold} $side] [llength $scan_data] [get_property $worst slack] \
-                [sta::get_full_name [get_property $worst endpoint]]]
+            puts [format "  %s %s slack at %d SCD pins, %s: %.3f ns at %s" $mode \
+                [dict get {max setup min hold} $side] [llength $scan_data] \
+                [regsub {^.*__} [file rootname [file tail [setting CORNER_LIB]]] {}] \
+                [get_property $worst slack] [sta::get_full_name [get_property $worst endpoint]]]
         }
     }
     exit 0
