@@ -100,11 +100,29 @@ the scan inputs at the slow and the fast corner. Its lines are below.
    shift hold slack at 11396 SCD pins, ff_n40C_1v95: 0.118 ns at u_gram_builder.row_even[111]$_DFF_P_/SCD
 
 The five bounds cover 12,072 endpoints and their five hold false paths the
-same again, 24,144 in all, against the command's 24,146 excepted endpoints
-on the layout of run S2. The command's report on that layout named the
-hold false paths of the held words, the FIFO words and the scan data as
-false paths inside one clock in need of a proof. The count shows that each
-such path ends at an SCD pin, so the scan-enable check covers all three.
+same again, 24,144 in all, which is exactly the command's figure of run S3
+(``excepted_endpoints``, 24,146 on the layout of run S2, with ``exceptions``
+13 in both). The command's report names the hold false paths of the held
+words, the FIFO words and the scan data as false paths inside one clock in
+need of a proof:
+
+.. code-block:: text
+
+   not proved here, and so in need of the project's proof or assertion: the
+   multicycle paths, or false paths inside one clock, at
+   constraints/orris_ce.sdc:184, constraints/orris_ce.sdc:190,
+   constraints/orris_ce.sdc:200
+
+The count shows that each such path ends at an SCD pin, so the scan-enable
+check covers all three. Sign-off run S3 passed shift mode over every
+endpoint, the scan links included:
+
+.. code-block:: text
+
+   setup/shift/ss_100C_1v60 22.253 ns (at least 0), u_gram.u_sram/dout0[1]
+       to u_gram.rdata[1]$_DFF_P_/D
+   hold/shift/ff_n40C_1v95 0.11201 ns (at least 0),
+       u_gram_builder.window[130]$_DFF_P_/Q to u_gram_builder.row_odd[130]$_DFF_P_/D
 
 5 Before and after
 ==================
@@ -123,21 +141,25 @@ Core                            2,500 × 1,670 µm        2,663.86 × 1,776.16 �
 Logic band                      735 µm                  843 µm
 Standard-cell power estimate    20 mW                   35 mW
 IR-drop estimate, worst rail    5.6 mV                  6.5 mV
-cell-count check                FAIL, +84.46% (F07)     PASS, −0.00%
+cell-count check                FAIL, +84.46% (F07)     PASS, −0.00% (placed)
 ==============================  ======================  =========================
 
 6 Open
 ======
 
-- The sign-off figures of run S3 (its shift-mode slack and its own count of
-  excepted endpoints) were not yet written when this record was made. The
-  shift figures above are from an OpenSTA session of the project's own on
-  the parasitics of run S3. Run S2 gave a shift setup slack of +22.265 ns
-  and a hold slack of +0.102 ns.
-- The power-grid structure of section 11.1 (met4 every 108.56 µm, met5
+- Sign-off run S3 ended OPEN, not signed off, with the mutants bar of run
+  record 05 as its only open check and no failed check. Its own figures
+  agree with the count here: 54,398 synthesized cells, 11,396 registers,
+  70,088 cells in the final layout and 13 exceptions.
+- The power-grid structure of the specification's section 11.1 (met4 every 108.56 µm, met5
   3.2 µm wide every 54.4 µm) is not the grid that the flow builds (met4 and
-  met5 both 1.6 µm wide every 27.2 µm). The IR-drop estimate of section
+  met5 both 1.6 µm wide every 27.2 µm). The IR-drop estimate of its section
   11.2 follows the specification and has not been redone for the built
-  grid. The sign-off IR analysis (0.046% in run S2) is the measured figure.
-- The difference between the command's timed endpoints (62,294 on the
-  layout of run S2) and the two graphs' 62,840 was not reconciled.
+  grid. The sign-off IR analysis (0.046% in runs S2 and S3) is the measured
+  figure.
+- The command counts 62,293 timed endpoints in run S3 (62,294 in run S2),
+  and the two modes' timing graphs hold 62,840. The difference of 547 was
+  not reconciled, and the specification's table of exceptions rests on the
+  graphs.
+- The unit rows rest on the attribution rule of section 2 above, which is a
+  choice and not a measurement of the RTL's modules.
