@@ -13,7 +13,7 @@ set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc [readable [setting SDC_FILE]]
 
-# ---------------------------------------------------------------- helpers
+# ---------------------------------------------------------------- endpoint counts
 # One path per endpoint, the worst that the exception's filter lets through.
 # The exceptions are set_max_delay bounds, so their paths are max paths.
 proc covered {label args} {
