@@ -117,6 +117,26 @@ without taps, fill and decap.
      - see record
      - 70,091
      - 06_second_signoff
+   * - F08
+     - 8d1a04b
+     - clean rebuild, routed
+     - +0.541
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 70,088
+     - 09_third_signoff
+   * - S3
+     - 8d1a04b
+     - sign-off of F08
+     - +0.727
+     - 0
+     - +0.112
+     - 0
+     - 0 (deck)
+     - 70,088
+     - 09_third_signoff
 
-The layout picture ``layout.png`` is of run F07, drawn by
+The layout picture ``layout.png`` is of run F08, drawn by
 ``scripts/draw_layout.tcl``.
