@@ -175,24 +175,103 @@ clean-layout:
 -include scripts/checks.mk
 
 # ---------------------------------------------------------------- hand-off views
-# GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of the final
-# layout, each corner's timing view written in a session of its own
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# Every view comes from the ECO stage's database. Each corner's timing view,
+# SPEF and func SDC are written in a session of its own, and the shift SDC in
+# a second session that reads that SPEF again. The typical session also
+# writes the netlists and the abstract.
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES     := func shift
+HANDOFF_SCRIPTS   := flow/handoff.tcl scripts/handoff/standalone_sdc.tcl
+HANDOFF_REPORT    ?= build/signoff/orris_ce/report.json
+HANDOFF_LIMITS    := signoff/orris_ce.limits.toml
+HANDOFF_TOLERANCE ?= 0.010
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
+PYTHON_EXE        ?= python3
+STA               ?= sta
 
-.PHONY: handoff
-handoff: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orris_ce.$(c).lib) $(HANDOFF_DIR)/orris_ce.gds
-	cp constraints/orris_ce.sdc $(HANDOFF_DIR)/orris_ce.sdc
+HANDOFF_VIEWS := $(HANDOFF_DIR)/orris_ce.gds $(HANDOFF_DIR)/orris_ce.lef \
+                 $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_DIR)/orris_ce.pg.v \
+                 $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orris_ce.$(c).lib \
+                     $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/orris_ce.$(m).$(c).sdc)) \
+                 $(HANDOFF_DIR)/dont_use.txt $(HANDOFF_DIR)/dont_use.count \
+                 $(HANDOFF_DIR)/cell_list.log $(HANDOFF_DIR)/cell_list.tcl \
+                 $(HANDOFF_DIR)/orris_ce.power.txt
 
-$(HANDOFF_DIR)/orris_ce.%.lib: $(FLOW_BUILD)/10_eco.odb flow/handoff.tcl
+.PHONY: handoff handoff-views handoff-check handoff-selftest
+handoff: handoff-views
+	@$(MAKE) --no-print-directory handoff-check
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/orris_ce.%.lib: $(FLOW_BUILD)/10_eco.odb $(HANDOFF_SCRIPTS) $(SDC_FILE)
 	@mkdir -p $(HANDOFF_DIR)
 	FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(SDC_FILE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
-	    $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+	HANDOFF_MODE=func $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.func.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/$*.func.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/orris_ce.func.%.sdc: $(HANDOFF_DIR)/orris_ce.%.lib
+	@test -s $@ || { echo "the func session of $* wrote no $@"; exit 1; }
+
+$(HANDOFF_DIR)/orris_ce.shift.%.sdc: $(HANDOFF_DIR)/orris_ce.%.lib
+	FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(SDC_FILE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
+	HANDOFF_MODE=shift $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.shift.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/$*.shift.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/orris_ce.v $(HANDOFF_DIR)/orris_ce.pg.v $(HANDOFF_DIR)/orris_ce.abstract.lef: \
+        $(HANDOFF_DIR)/orris_ce.tt_025C_1v80.lib
+	@test -s $@ || { echo "the typical session wrote no $@"; exit 1; }
+
+$(HANDOFF_DIR)/orris_ce.lef: $(HANDOFF_DIR)/orris_ce.abstract.lef scripts/handoff/finish_lef.tcl
+	$(TCLSH) scripts/handoff/finish_lef.tcl $< $@
 
 $(HANDOFF_DIR)/orris_ce.gds: $(FLOW_BUILD)/10_eco.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# The restricted cell list as the build made it, and the script that makes it
+$(HANDOFF_DIR)/dont_use.txt $(HANDOFF_DIR)/dont_use.count: $(HANDOFF_DIR)/%: $(SYNTH_DIR)/%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/cell_list.log: $(DONT_USE_FILE)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(SYNTH_DIR)/cell_list.log $@
+
+$(HANDOFF_DIR)/cell_list.tcl: scripts/cell_list.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# The SRAM power assumption beside the last sign-off run's figures; without
+# a run the note says so. FORCE, since the report may appear or change.
+$(HANDOFF_DIR)/orris_ce.power.txt: scripts/handoff/power_note.py $(HANDOFF_LIMITS) FORCE
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON_EXE) scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(HANDOFF_REPORT) $@
+
+# ---------------------------------------------------------------- hand-off check
+HANDOFF_LEF ?= $(HANDOFF_DIR)/orris_ce.lef
+HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_SESSION_TIMEOUT ?= 1200
+
+handoff-check:
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(HANDOFF_LEF) DEF_FILE=$(FLOW_BUILD)/10_eco.def \
+	CORNERS="$(HANDOFF_CHECK_CORNERS)" CELL_LIB_DIR=$(CELL_DIR)/lib \
+	SRAM_LIBS="$(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)" \
+	STA=$(STA) PYTHON_EXE=$(PYTHON_EXE) TOLERANCE=$(HANDOFF_TOLERANCE) \
+	CHECK_OUT=$(HANDOFF_CHECK_DIR) SESSION_TIMEOUT=$(HANDOFF_SESSION_TIMEOUT) \
+	    $(SHELL) scripts/handoff/check_handoff.sh 2>&1 | tee $(HANDOFF_CHECK_DIR).log; \
+	    exit $${PIPESTATUS[0]}
+
+# The check on a LEF with faults put in by hand must fail on exactly those
+HANDOFF_CASES := tests/cases/handoff
+
+handoff-selftest: handoff-views
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_LEF=$(HANDOFF_CASES)/bad_pins.lef \
+	    HANDOFF_CHECK_DIR=$(HANDOFF_DIR)/selftest HANDOFF_CHECK_CORNERS=tt_025C_1v80 \
+	    > $(HANDOFF_DIR)/selftest.out 2>&1; status=$$?; cat $(HANDOFF_DIR)/selftest.out; \
+	if [ $$status -ne 0 ] && grep -q '^handoff FAIL 2 of 3 items: views gds$$' $(HANDOFF_DIR)/selftest.out; then \
+	    echo "handoff selftest PASS: the check fails on $(HANDOFF_CASES)/bad_pins.lef"; \
+	else echo "handoff selftest FAIL: the check did not fail as expected"; exit 1; fi
 
 # ---------------------------------------------------------------- sign-off
 # Every result from a clean checkout to GDS, ECO included, then the sign-off

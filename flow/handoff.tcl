@@ -4,16 +4,21 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set_thread_count $thread_count
+# Four threads at most, since the corners' sessions may run side by side
+set_thread_count [expr {min($thread_count, 4)}]
 
 # One corner a session: with several loaded, a view gets the slow corner's
 # clock-to-output and hides hold misses at the next level
 set corner   $::env(HANDOFF_CORNER)
+set mode     $::env(HANDOFF_MODE)
 set out_dir  $::env(HANDOFF_DIR)
 set stage    10_eco
 set kit_lib  $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__${corner}.lib
 set rc_side  [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 set rc_file  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.${rc_side}.calibre
+set spef     $out_dir/orris_ce.$corner.spef
+
+source [file join [file dirname [info script]] .. scripts handoff standalone_sdc.tcl]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -26,21 +31,41 @@ foreach lib $sram_libs {
 }
 read_db $build_dir/$stage.odb
 
-set ::SIGNOFF_MODE func
+# ---------------------------------------------------------------- parasitics
+# Extracted in the func session, read again by the shift session. The SDC
+# comes after the SPEF, because its port budgets are measured on the tree.
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $rc_file
+    write_spef $spef
+}
+read_spef $spef
+
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# ---------------------------------------------------------------- parasitics
-extract_parasitics -ext_model_file $rc_file
-write_spef $out_dir/orris_ce.$corner.spef
-read_spef $out_dir/orris_ce.$corner.spef
+# ---------------------------------------------------------------- standalone constraints
+write_standalone_sdc $mode $corner $out_dir/orris_ce.$mode.$corner.sdc
+
+if {$mode ne "func"} {
+    exit
+}
 
 # ---------------------------------------------------------------- timing view
 write_timing_model -library_name orris_ce_$corner $out_dir/orris_ce.$corner.lib
 
 # ---------------------------------------------------------------- views common to all corners
+# Taps and fill have no timing view, so the timing netlist leaves them out;
+# the netlist with supplies keeps every instance for LVS at the next level.
 if {$corner eq "tt_025C_1v80"} {
-    write_abstract_lef $out_dir/orris_ce.lef
-    write_verilog $out_dir/orris_ce.v
-    write_sdc $out_dir/orris_ce.func.sdc
+    set physical {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} && [$master getName] ni $physical} {
+            lappend physical [$master getName]
+        }
+    }
+    write_verilog -remove_cells $physical $out_dir/orris_ce.v
+    write_verilog -include_pwr_gnd $out_dir/orris_ce.pg.v
+    write_abstract_lef -bloat_occupied_layers $out_dir/orris_ce.abstract.lef
 }

@@ -1,0 +1,117 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_handoff.sh  Hand-off views read back and compared
+# ============================================================================
+
+# Settings come from the environment (the Makefile's hand-off section).
+# Every item prints one line; the last line is the verdict, and the exit
+# status is 1 on any fault, missing file, failed tool or time-out.
+
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+
+for name in HANDOFF_DIR HANDOFF_LEF DEF_FILE CORNERS CELL_LIB_DIR SRAM_LIBS STA PYTHON_EXE \
+            TOLERANCE CHECK_OUT SESSION_TIMEOUT; do
+    if [ -z "${!name:-}" ]; then
+        echo "handoff FAIL setting $name is not given"
+        exit 1
+    fi
+done
+
+mkdir -p "$CHECK_OUT"
+faults=0
+items=0
+failed=""
+
+# An item runs one command under the time-out; its lines are shown
+item() {
+    local name=$1
+    shift
+    local log=$CHECK_OUT/$name.log
+    items=$((items + 1))
+    timeout "$SESSION_TIMEOUT" "$@" > "$log" 2>&1
+    local status=$?
+    grep -E '^(ok|FAIL) ' "$log"
+    if [ $status -ne 0 ]; then
+        faults=$((faults + 1))
+        failed="$failed $name"
+        if [ $status -eq 124 ]; then
+            echo "FAIL $name timed out after $SESSION_TIMEOUT s"
+        elif ! grep -q '^FAIL ' "$log"; then
+            echo "FAIL $name exit $status: $(tail -n 1 "$log")"
+        fi
+    fi
+}
+
+# ---------------------------------------------------------------- inputs
+netlist=$HANDOFF_DIR/orris_ce.v
+pg_netlist=$HANDOFF_DIR/orris_ce.pg.v
+gds=$HANDOFF_DIR/orris_ce.gds
+missing=""
+for file in "$HANDOFF_LEF" "$netlist" "$pg_netlist" "$gds" "$DEF_FILE" $SRAM_LIBS; do
+    [ -s "$file" ] || missing="$missing $file"
+done
+for corner in $CORNERS; do
+    for file in "$HANDOFF_DIR/orris_ce.$corner.lib" "$HANDOFF_DIR/orris_ce.$corner.spef" \
+                "$HANDOFF_DIR/orris_ce.func.$corner.sdc" "$HANDOFF_DIR/orris_ce.shift.$corner.sdc" \
+                "$CELL_LIB_DIR/sky130_fd_sc_hd__$corner.lib"; do
+        [ -s "$file" ] || missing="$missing $file"
+    done
+done
+if [ -n "$missing" ]; then
+    echo "handoff FAIL missing views:$missing"
+    exit 1
+fi
+
+# ---------------------------------------------------------------- views, outline, pins
+libraries=$(for corner in $CORNERS; do echo "$HANDOFF_DIR/orris_ce.$corner.lib"; done)
+item views tclsh "$here/check_views.tcl" "$HANDOFF_LEF" "$netlist" "$pg_netlist" "$DEF_FILE" $libraries
+item gds "$PYTHON_EXE" "$here/check_gds.py" "$gds" "$HANDOFF_LEF" orris_ce
+
+# ---------------------------------------------------------------- timing
+# At each corner the routed netlist with its SPEF against a wrapper of the
+# Liberty view, both under the standalone SDC
+wrapper=$CHECK_OUT/orris_ce_wrapper.v
+if ! tclsh "$here/make_wrapper.tcl" "$netlist" orris_ce "$wrapper" > "$CHECK_OUT/wrapper.log" 2>&1; then
+    echo "handoff FAIL no wrapper: $(tail -n 1 "$CHECK_OUT/wrapper.log")"
+    exit 1
+fi
+
+session() {
+    local table=$1 libraries=$2 design_netlist=$3 design=$4 spef=$5 sdc=$6
+    LIBERTY_FILES=$libraries NETLIST=$design_netlist DESIGN=$design SPEF_FILE=$spef \
+    SDC_FILE=$sdc PORT_TABLE=$table \
+        timeout "$SESSION_TIMEOUT" "$STA" -no_splash -exit "$here/port_timing.tcl" > "$table.log" 2>&1
+    local status=$?
+    [ $status -eq 0 ] || echo "exit $status" >> "$table.log"
+    return $status
+}
+
+for corner in $CORNERS; do
+    sdc=$HANDOFF_DIR/orris_ce.func.$corner.sdc
+    bounded=$(sed -n 's/^set_max_delay -ignore_clock_latency -from \[get_ports {\([^}]*\)}\].*/\1/p' "$sdc" | tr '\n' ' ')
+    cells="$CELL_LIB_DIR/sky130_fd_sc_hd__$corner.lib"
+    prefix=$CHECK_OUT/$corner
+    status=0
+    session "$prefix.block" "$cells $SRAM_LIBS" "$netlist" orris_ce "$HANDOFF_DIR/orris_ce.$corner.spef" "$sdc" &
+    block=$!
+    session "$prefix.view" "$cells $HANDOFF_DIR/orris_ce.$corner.lib" "$wrapper" orris_ce_wrapper "" "$sdc" || status=1
+    wait $block || status=1
+    if [ $status -ne 0 ]; then
+        items=$((items + 1))
+        faults=$((faults + 1))
+        failed="$failed timing_$corner"
+        echo "FAIL timing/$corner a timing session failed: $(cat "$prefix".*.log | grep -E 'port_timing|exit' | head -n 2 | tr '\n' ' ')"
+        continue
+    fi
+    item "timing_$corner" tclsh "$here/compare_ports.tcl" "$corner" "$TOLERANCE" "$bounded" \
+        "$prefix.block" "$prefix.view"
+done
+
+# ---------------------------------------------------------------- verdict
+if [ $faults -eq 0 ]; then
+    echo "handoff PASS $items items: views, outline, pins, GDS and port timing at $(echo $CORNERS | wc -w) corners within $TOLERANCE ns, with the waived ports named in the timing lines"
+    exit 0
+fi
+echo "handoff FAIL $faults of $items items:$failed"
+exit 1
