@@ -262,15 +262,22 @@ handoff-check:
 	    $(SHELL) scripts/handoff/check_handoff.sh 2>&1 | tee $(HANDOFF_CHECK_DIR).log; \
 	    exit $${PIPESTATUS[0]}
 
-# The check on a LEF with faults put in by hand must fail on exactly those
-HANDOFF_CASES := tests/cases/handoff
+# The check on the LEF with the faults of tests/cases/handoff/bad_pins.sed
+# must fail on the views and the GDS, and on nothing else
+HANDOFF_CASES    := tests/cases/handoff
+HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
 
 handoff-selftest: handoff-views
-	@$(MAKE) --no-print-directory handoff-check HANDOFF_LEF=$(HANDOFF_CASES)/bad_pins.lef \
-	    HANDOFF_CHECK_DIR=$(HANDOFF_DIR)/selftest HANDOFF_CHECK_CORNERS=tt_025C_1v80 \
-	    > $(HANDOFF_DIR)/selftest.out 2>&1; status=$$?; cat $(HANDOFF_DIR)/selftest.out; \
-	if [ $$status -ne 0 ] && grep -q '^handoff FAIL 2 of 3 items: views gds$$' $(HANDOFF_DIR)/selftest.out; then \
-	    echo "handoff selftest PASS: the check fails on $(HANDOFF_CASES)/bad_pins.lef"; \
+	@mkdir -p $(HANDOFF_SELFTEST)
+	sed -f $(HANDOFF_CASES)/bad_pins.sed $(HANDOFF_DIR)/orris_ce.lef > $(HANDOFF_SELFTEST)/bad_pins.lef
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_LEF=$(HANDOFF_SELFTEST)/bad_pins.lef \
+	    HANDOFF_CHECK_DIR=$(HANDOFF_SELFTEST)/check HANDOFF_CHECK_CORNERS=tt_025C_1v80 \
+	    > $(HANDOFF_SELFTEST)/check.out 2>&1; status=$$?; cat $(HANDOFF_SELFTEST)/check.out; \
+	if [ $$status -ne 0 ] && grep -q '^handoff FAIL 2 of 3 items: views gds$$' $(HANDOFF_SELFTEST)/check.out \
+	        && grep -q '^FAIL pins .*smp_valid on met2 at north edge' $(HANDOFF_SELFTEST)/check.out \
+	        && grep -q '^FAIL netlist .*eq_data' $(HANDOFF_SELFTEST)/check.out \
+	        && grep -q '^FAIL gds/pins .*smp_valid' $(HANDOFF_SELFTEST)/check.out; then \
+	    echo "handoff selftest PASS: the check fails on the faults of $(HANDOFF_CASES)/bad_pins.sed"; \
 	else echo "handoff selftest FAIL: the check did not fail as expected"; exit 1; fi
 
 # ---------------------------------------------------------------- sign-off

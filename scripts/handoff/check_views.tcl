@@ -24,14 +24,14 @@ proc item {status name text} {
     puts [format "%-4s %-22s %s" $status $name $text]
 }
 
-# Differences between two port dicts, at most five shown
+# Differences of a view's ports from the LEF's, at most five shown
 proc differences {reference other} {
     set found {}
     dict for {name entry} $reference {
         if {![dict exists $other $name]} {
             lappend found "$name missing"
         } elseif {[dict get $other $name] ne $entry} {
-            lappend found "$name [dict get $other $name] for $entry"
+            lappend found "$name \[$entry\] in the LEF, \[[dict get $other $name]\] here"
         }
     }
     dict for {name entry} $other {
