@@ -185,7 +185,10 @@ HANDOFF_MODES     := func shift
 HANDOFF_SCRIPTS   := flow/handoff.tcl scripts/handoff/standalone_sdc.tcl
 HANDOFF_REPORT    ?= build/signoff/orris_ce/report.json
 HANDOFF_LIMITS    := signoff/orris_ce.limits.toml
-HANDOFF_TOLERANCE ?= 0.010
+# Slack difference allowed at a port between the Liberty view and the routed
+# netlist. The view's tables are sampled at a few slews and loads, and the
+# interpolation at the ports' 10 fF reached 10 ps at the slow corner.
+HANDOFF_TOLERANCE ?= 0.020
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
 PYTHON_EXE        ?= python3
 STA               ?= sta
@@ -244,9 +247,25 @@ $(HANDOFF_DIR)/cell_list.tcl: scripts/cell_list.tcl
 
 # The SRAM power assumption beside the last sign-off run's figures; without
 # a run the note says so. FORCE, since the report may appear or change.
-$(HANDOFF_DIR)/orris_ce.power.txt: scripts/handoff/power_note.py $(HANDOFF_LIMITS) FORCE
+# Where the run left its workload activity, the power of each corner is
+# computed from it as well.
+HANDOFF_ACTIVITY ?= $(dir $(HANDOFF_REPORT))activity/activity.tcl
+HANDOFF_POWER    := $(if $(wildcard $(HANDOFF_ACTIVITY)),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orris_ce.$(c).power.log))
+
+$(HANDOFF_DIR)/orris_ce.power.txt: scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(FLOW_BUILD)/10_eco.def \
+        $(HANDOFF_POWER) FORCE
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON_EXE) scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(HANDOFF_REPORT) $@
+	$(PYTHON_EXE) scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(FLOW_BUILD)/10_eco.def $(HANDOFF_REPORT) $@ \
+	    $(HANDOFF_POWER)
+
+$(HANDOFF_DIR)/orris_ce.%.power.log: $(HANDOFF_DIR)/orris_ce.%.lib $(HANDOFF_DIR)/orris_ce.func.%.sdc \
+        $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_ACTIVITY) scripts/handoff/corner_power.tcl
+	LIBERTY_FILES="$(CELL_DIR)/lib/sky130_fd_sc_hd__$*.lib $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)" \
+	NETLIST=$(HANDOFF_DIR)/orris_ce.v SPEF_FILE=$(HANDOFF_DIR)/orris_ce.$*.spef \
+	SDC_FILE=$(HANDOFF_DIR)/orris_ce.func.$*.sdc ACTIVITY_FILE=$(HANDOFF_ACTIVITY) \
+	    timeout 1800 $(STA) -no_splash -exit scripts/handoff/corner_power.tcl > $@.new 2>&1 \
+	    || { tail -n 5 $@.new; exit 1; }
+	mv $@.new $@
 
 # ---------------------------------------------------------------- hand-off check
 HANDOFF_LEF ?= $(HANDOFF_DIR)/orris_ce.lef
