@@ -273,7 +273,7 @@ HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_SESSION_TIMEOUT ?= 1200
 
 handoff-check:
-	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(HANDOFF_LEF) DEF_FILE=$(FLOW_BUILD)/10_eco.def \
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(HANDOFF_LEF) DEF_FILE=$(FLOW_BUILD)/10_eco.def PROJECT_SDC=$(SDC_FILE) \
 	CORNERS="$(HANDOFF_CHECK_CORNERS)" CELL_LIB_DIR=$(CELL_DIR)/lib \
 	SRAM_LIBS="$(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)" \
 	STA=$(STA) PYTHON_EXE=$(PYTHON_EXE) TOLERANCE=$(HANDOFF_TOLERANCE) \
@@ -292,7 +292,7 @@ handoff-selftest: handoff-views
 	@$(MAKE) --no-print-directory handoff-check HANDOFF_LEF=$(HANDOFF_SELFTEST)/bad_pins.lef \
 	    HANDOFF_CHECK_DIR=$(HANDOFF_SELFTEST)/check HANDOFF_CHECK_CORNERS=tt_025C_1v80 \
 	    > $(HANDOFF_SELFTEST)/check.out 2>&1; status=$$?; cat $(HANDOFF_SELFTEST)/check.out; \
-	if [ $$status -ne 0 ] && grep -q '^handoff FAIL 2 of 3 items: views gds$$' $(HANDOFF_SELFTEST)/check.out \
+	if [ $$status -ne 0 ] && grep -q '^handoff FAIL 2 of 4 items: views gds$$' $(HANDOFF_SELFTEST)/check.out \
 	        && grep -q '^FAIL pins .*smp_valid on met2 at north edge' $(HANDOFF_SELFTEST)/check.out \
 	        && grep -q '^FAIL netlist .*eq_data' $(HANDOFF_SELFTEST)/check.out \
 	        && grep -q '^FAIL gds/pins .*smp_valid' $(HANDOFF_SELFTEST)/check.out; then \

@@ -10,14 +10,15 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 
-for name in HANDOFF_DIR HANDOFF_LEF DEF_FILE CORNERS CELL_LIB_DIR SRAM_LIBS STA PYTHON_EXE \
-            TOLERANCE CHECK_OUT SESSION_TIMEOUT; do
+for name in HANDOFF_DIR HANDOFF_LEF DEF_FILE PROJECT_SDC CORNERS CELL_LIB_DIR SRAM_LIBS STA \
+            PYTHON_EXE TOLERANCE CHECK_OUT SESSION_TIMEOUT; do
     if [ -z "${!name:-}" ]; then
         echo "handoff FAIL setting $name is not given"
         exit 1
     fi
 done
 
+rm -rf "$CHECK_OUT"
 mkdir -p "$CHECK_OUT"
 faults=0
 items=0
@@ -70,7 +71,8 @@ item gds "$PYTHON_EXE" "$here/check_gds.py" "$gds" "$HANDOFF_LEF" orris_ce
 
 # ---------------------------------------------------------------- timing
 # At each corner the routed netlist with its SPEF against a wrapper of the
-# Liberty view, both under the standalone SDC
+# Liberty view, both under the standalone SDC, and the netlist under the
+# standalone SDC against the netlist under the project's own
 wrapper=$CHECK_OUT/orris_ce_wrapper.v
 if ! tclsh "$here/make_wrapper.tcl" "$netlist" orris_ce "$wrapper" > "$CHECK_OUT/wrapper.log" 2>&1; then
     echo "handoff FAIL no wrapper: $(tail -n 1 "$CHECK_OUT/wrapper.log")"
@@ -78,9 +80,9 @@ if ! tclsh "$here/make_wrapper.tcl" "$netlist" orris_ce "$wrapper" > "$CHECK_OUT
 fi
 
 session() {
-    local table=$1 libraries=$2 design_netlist=$3 design=$4 spef=$5 sdc=$6
-    LIBERTY_FILES=$libraries NETLIST=$design_netlist DESIGN=$design SPEF_FILE=$spef \
-    SDC_FILE=$sdc PORT_TABLE=$table \
+    local table=$1 libraries=$2 design_netlist=$3 design=$4 spef=$5 sdc=$6 mode=${7:-}
+    env LIBERTY_FILES="$libraries" NETLIST="$design_netlist" DESIGN="$design" SPEF_FILE="$spef" \
+        SDC_FILE="$sdc" PORT_TABLE="$table" ${mode:+SIGNOFF_MODE=$mode} \
         timeout "$SESSION_TIMEOUT" "$STA" -no_splash -exit "$here/port_timing.tcl" > "$table.log" 2>&1
     local status=$?
     [ $status -eq 0 ] || echo "exit $status" >> "$table.log"
@@ -93,10 +95,14 @@ for corner in $CORNERS; do
     cells="$CELL_LIB_DIR/sky130_fd_sc_hd__$corner.lib"
     prefix=$CHECK_OUT/$corner
     status=0
-    session "$prefix.block" "$cells $SRAM_LIBS" "$netlist" orris_ce "$HANDOFF_DIR/orris_ce.$corner.spef" "$sdc" &
+    spef=$HANDOFF_DIR/orris_ce.$corner.spef
+    session "$prefix.block" "$cells $SRAM_LIBS" "$netlist" orris_ce "$spef" "$sdc" &
     block=$!
+    session "$prefix.project" "$cells $SRAM_LIBS" "$netlist" orris_ce "$spef" "$PROJECT_SDC" func &
+    project=$!
     session "$prefix.view" "$cells $HANDOFF_DIR/orris_ce.$corner.lib" "$wrapper" orris_ce_wrapper "" "$sdc" || status=1
     wait $block || status=1
+    wait $project || status=1
     if [ $status -ne 0 ]; then
         items=$((items + 1))
         faults=$((faults + 1))
@@ -104,13 +110,14 @@ for corner in $CORNERS; do
         echo "FAIL timing/$corner a timing session failed: $(cat "$prefix".*.log | grep -E 'port_timing|exit' | head -n 2 | tr '\n' ' ')"
         continue
     fi
+    item "sdc_$corner" tclsh "$here/compare_sdc.tcl" "$corner" "$TOLERANCE" "$prefix.project" "$prefix.block"
     item "timing_$corner" tclsh "$here/compare_ports.tcl" "$corner" "$TOLERANCE" "$bounded" \
         "$prefix.block" "$prefix.view"
 done
 
 # ---------------------------------------------------------------- verdict
 if [ $faults -eq 0 ]; then
-    echo "handoff PASS $items items: views, outline, pins, GDS and port timing at $(echo $CORNERS | wc -w) corners within $TOLERANCE ns, with the waived ports named in the timing lines"
+    echo "handoff PASS $items items: views, outline, pins, GDS, standalone SDC and port timing at $(echo $CORNERS | wc -w) corners within $TOLERANCE ns, with the waived ports named in the timing lines"
     exit 0
 fi
 echo "handoff FAIL $faults of $items items:$failed"

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run in sta, with LIBERTY_FILES, NETLIST, DESIGN, SDC_FILE, PORT_TABLE and
-# optionally SPEF_FILE in the environment. One line a port:
+# optionally SPEF_FILE and SIGNOFF_MODE in the environment. One line a port:
 # name, direction, setup slack, hold slack; or a word for a port that has
 # no data path: clock, constant, unloaded (no pin on its net) or none.
 
@@ -20,6 +20,11 @@ if {[catch {
     link_design $::env(DESIGN)
     if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
         read_spef $::env(SPEF_FILE)
+    }
+    # The project's own SDC takes its mode and the state of the tree from
+    # these two variables; the standalone files need neither
+    if {[info exists ::env(SIGNOFF_MODE)]} {
+        set ::clock_tree_built 1
     }
     read_sdc $::env(SDC_FILE)
 } message]} {
