@@ -175,10 +175,8 @@ clean-layout:
 -include scripts/checks.mk
 
 # ---------------------------------------------------------------- hand-off views
-# Every view comes from the ECO stage's database. Each corner's timing view,
-# SPEF and func SDC are written in a session of its own, and the shift SDC in
-# a second session that reads that SPEF again. The typical session also
-# writes the netlists and the abstract.
+# GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of the final
+# layout, each corner's timing view written in a session of its own
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES     := func shift
@@ -207,6 +205,9 @@ handoff: handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
 
+# The func session of a corner writes its Liberty view, SPEF and func SDC,
+# and the shift session reads that SPEF again for the shift SDC. The typical
+# session also writes the netlists and the abstract.
 $(HANDOFF_DIR)/orris_ce.%.lib: $(FLOW_BUILD)/10_eco.odb $(HANDOFF_SCRIPTS) $(SDC_FILE)
 	@mkdir -p $(HANDOFF_DIR)
 	FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(SDC_FILE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
@@ -292,7 +293,7 @@ handoff-selftest: handoff-views
 	@$(MAKE) --no-print-directory handoff-check HANDOFF_LEF=$(HANDOFF_SELFTEST)/bad_pins.lef \
 	    HANDOFF_CHECK_DIR=$(HANDOFF_SELFTEST)/check HANDOFF_CHECK_CORNERS=tt_025C_1v80 \
 	    > $(HANDOFF_SELFTEST)/check.out 2>&1; status=$$?; cat $(HANDOFF_SELFTEST)/check.out; \
-	if [ $$status -ne 0 ] && grep -q '^handoff FAIL 2 of 4 items: views gds$$' $(HANDOFF_SELFTEST)/check.out \
+	if [ $$status -ne 0 ] && grep -q '^handoff FAIL 2 of 5 items: views gds$$' $(HANDOFF_SELFTEST)/check.out \
 	        && grep -q '^FAIL pins .*smp_valid on met2 at north edge' $(HANDOFF_SELFTEST)/check.out \
 	        && grep -q '^FAIL netlist .*eq_data' $(HANDOFF_SELFTEST)/check.out \
 	        && grep -q '^FAIL gds/pins .*smp_valid' $(HANDOFF_SELFTEST)/check.out; then \

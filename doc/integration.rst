@@ -245,26 +245,32 @@ per item and a verdict, and fails on any mismatch, missing file, failed tool
 or time-out. ``make handoff`` runs it after writing the views. Its items are
 listed below.
 
-=================  =================================================================
-Item               Requirement
-=================  =================================================================
-``views``          The LEF's pins, both netlists' ports and each Liberty view's pins
-                   agree in name, direction and bus width, and the LEF's size equals
-                   the DEF's die. Every pin lies on its edge and layer of section 3,
-                   the supplies are on met5 only, and met1 to met4 are obstructed.
-``gds``            The GDS holds the single top cell ``orris_ce``, its bounding box
-                   equals the LEF's outline, and every LEF pin shape is covered by
-                   pin and drawn shapes of its layer.
-``sdc/CORNER``     The routed netlist with its SPEF gives the same slack at every
-                   input under the standalone func SDC as under the project's own
-                   SDC, within 20 ps, and no output gains slack by more than that.
-``timing/CORNER``  A wrapper that instantiates the block from its Liberty view and
-                   the routed netlist with its SPEF, both timed in OpenSTA with the
-                   standalone func SDC, give the same setup and hold slack at every
-                   port within 20 ps. No port is left unconstrained. Ports that drive
-                   nothing are named, and the eleven ports of section 7 are waived
-                   from the tolerance but must be bounded in both.
-=================  =================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Requirement
+   * - ``views``
+     - The LEF's pins, both netlists' ports and each Liberty view's pins agree
+       in name, direction and bus width, and the LEF's size equals the DEF's
+       die. Every pin lies on its edge and layer of section 3, the supplies are
+       on met5 only, and met1 to met4 are obstructed.
+   * - ``gds``
+     - The GDS holds the single top cell ``orris_ce``, its bounding box equals
+       the LEF's outline, and every LEF pin shape is covered by pin and drawn
+       shapes of its layer.
+   * - ``sdc/MODE/CORNER``
+     - The routed netlist with its SPEF gives the same slack at every input
+       under the standalone SDC of the mode as under the project's own SDC,
+       within 20 ps, and no output gains slack by more than that.
+   * - ``timing/CORNER``
+     - A wrapper that instantiates the block from its Liberty view and the
+       routed netlist with its SPEF, both timed in OpenSTA with the standalone
+       func SDC, give the same setup and hold slack at every port within
+       20 ps. No port is left unconstrained. Ports that drive nothing are
+       named, and the eleven ports of section 7 are waived from the tolerance
+       but must be bounded in both.
 
 The results of the timing items on the layout of run S3 are listed below.
 The differences are the view's slack minus the netlist's.
@@ -278,8 +284,9 @@ ff_n40C_1v95   127           −2.1 ps (``eq_data[15]``)          −1.3 ps (``s
 =============  ============  =================================  ===============================
 
 Under the standalone SDC the inputs agreed with the project's SDC within
-2.8 ps (ss), 1.1 ps (tt) and 0.2 ps (ff). The outputs lost up to 0.433 ns
-(ss), 0.239 ns (tt) and 0.159 ns (ff) of slack, because the project's SDC
+2.8 ps (ss), 1.1 ps (tt) and 0.2 ps (ff) in func, and within 1.0, 0.5 and
+0.2 ps in shift. The outputs lost up to 0.433 ns (ss), 0.239 ns (tt) and
+0.159 ns (ff) of slack in either mode, because the project's SDC
 measures each output budget from a reference register and is credited with
 the clock path that this register shares with the launching one, which a
 number at the port cannot be. The standalone files are therefore
@@ -290,10 +297,10 @@ The 159 signal ports are the 127 timed, the three clocks, ``scan_mode`` and
 eleven waived ports. The first run of the check, at a tolerance of 10 ps,
 failed at the slow corner on ``scan_out[4]``, where the view is 10.3 ps
 pessimistic; the tolerance was then set to 20 ps. The verdict on run S3 was
-``handoff PASS 8 items``. ``make handoff-selftest`` puts three pin faults
+``handoff PASS 11 items``. ``make handoff-selftest`` puts three pin faults
 into the LEF (``tests/cases/handoff/bad_pins.sed``), and the check then
 fails on the views and the GDS and passes the rest
-(``handoff FAIL 2 of 4 items: views gds``).
+(``handoff FAIL 2 of 5 items: views gds``).
 
 9 Test
 ======
@@ -327,4 +334,5 @@ The following were not run, so the hand-off gives no result for them.
   shift is timed on the netlist only.
 - Power at the slow and fast corners by the sign-off command. Those figures
   are the project's own computation described in section 4.2.
-- The timing comparison of section 8 in the shift mode.
+- A comparison of Liberty view and netlist in the shift mode, which has no
+  Liberty view.

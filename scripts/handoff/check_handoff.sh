@@ -71,8 +71,8 @@ item gds "$PYTHON_EXE" "$here/check_gds.py" "$gds" "$HANDOFF_LEF" orris_ce
 
 # ---------------------------------------------------------------- timing
 # At each corner the routed netlist with its SPEF against a wrapper of the
-# Liberty view, both under the standalone SDC, and the netlist under the
-# standalone SDC against the netlist under the project's own
+# Liberty view, both under the standalone func SDC, and the netlist under
+# each mode's standalone SDC against the netlist under the project's own
 wrapper=$CHECK_OUT/orris_ce_wrapper.v
 if ! tclsh "$here/make_wrapper.tcl" "$netlist" orris_ce "$wrapper" > "$CHECK_OUT/wrapper.log" 2>&1; then
     echo "handoff FAIL no wrapper: $(tail -n 1 "$CHECK_OUT/wrapper.log")"
@@ -91,11 +91,12 @@ session() {
 
 for corner in $CORNERS; do
     sdc=$HANDOFF_DIR/orris_ce.func.$corner.sdc
+    shift_sdc=$HANDOFF_DIR/orris_ce.shift.$corner.sdc
     bounded=$(sed -n 's/^set_max_delay -ignore_clock_latency -from \[get_ports {\([^}]*\)}\].*/\1/p' "$sdc" | tr '\n' ' ')
     cells="$CELL_LIB_DIR/sky130_fd_sc_hd__$corner.lib"
+    spef=$HANDOFF_DIR/orris_ce.$corner.spef
     prefix=$CHECK_OUT/$corner
     status=0
-    spef=$HANDOFF_DIR/orris_ce.$corner.spef
     session "$prefix.block" "$cells $SRAM_LIBS" "$netlist" orris_ce "$spef" "$sdc" &
     block=$!
     session "$prefix.project" "$cells $SRAM_LIBS" "$netlist" orris_ce "$spef" "$PROJECT_SDC" func &
@@ -103,6 +104,10 @@ for corner in $CORNERS; do
     session "$prefix.view" "$cells $HANDOFF_DIR/orris_ce.$corner.lib" "$wrapper" orris_ce_wrapper "" "$sdc" || status=1
     wait $block || status=1
     wait $project || status=1
+    session "$prefix.shift" "$cells $SRAM_LIBS" "$netlist" orris_ce "$spef" "$shift_sdc" &
+    block=$!
+    session "$prefix.project_shift" "$cells $SRAM_LIBS" "$netlist" orris_ce "$spef" "$PROJECT_SDC" shift || status=1
+    wait $block || status=1
     if [ $status -ne 0 ]; then
         items=$((items + 1))
         faults=$((faults + 1))
@@ -110,7 +115,8 @@ for corner in $CORNERS; do
         echo "FAIL timing/$corner a timing session failed: $(cat "$prefix".*.log | grep -E 'port_timing|exit' | head -n 2 | tr '\n' ' ')"
         continue
     fi
-    item "sdc_$corner" tclsh "$here/compare_sdc.tcl" "$corner" "$TOLERANCE" "$prefix.project" "$prefix.block"
+    item "sdc_func_$corner" tclsh "$here/compare_sdc.tcl" "func/$corner" "$TOLERANCE" "$prefix.project" "$prefix.block"
+    item "sdc_shift_$corner" tclsh "$here/compare_sdc.tcl" "shift/$corner" "$TOLERANCE" "$prefix.project_shift" "$prefix.shift"
     item "timing_$corner" tclsh "$here/compare_ports.tcl" "$corner" "$TOLERANCE" "$bounded" \
         "$prefix.block" "$prefix.view"
 done

@@ -3,7 +3,7 @@
 # compare_sdc.tcl  Standalone SDC against the project's own, port by port
 # ============================================================================
 
-# Usage: tclsh compare_sdc.tcl CORNER TOLERANCE ORIGINAL STANDALONE
+# Usage: tclsh compare_sdc.tcl MODE/CORNER TOLERANCE ORIGINAL STANDALONE
 # Both tables come from port_timing.tcl on the routed netlist. Inputs must
 # agree within the tolerance. An output launched from a register may lose
 # the reconvergence credit that the reference pin of the project's SDC
@@ -11,7 +11,7 @@
 # pessimistic there, never optimistic; the largest loss is reported.
 
 if {[llength $argv] != 4} {
-    puts stderr "usage: compare_sdc.tcl CORNER TOLERANCE ORIGINAL STANDALONE"
+    puts stderr "usage: compare_sdc.tcl MODE/CORNER TOLERANCE ORIGINAL STANDALONE"
     exit 2
 }
 lassign $argv corner tolerance original_file standalone_file
