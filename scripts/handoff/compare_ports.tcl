@@ -122,6 +122,9 @@ lassign [dict get $worst hold] -> hold_port hold_difference
 set summary [format "%d ports timed, worst difference setup %+.4f ns (%s), hold %+.4f ns (%s), tolerance %.3f ns; %d ports drive nothing; %d ports waived, bounded by a delay that ignores clock latency, where the view is up to %.3f ns optimistic (%s)" \
     $compared $setup_difference $setup_port $hold_difference $hold_port $tolerance \
     [llength $unloaded] $bounded_count [lindex $optimism 0] [lindex $optimism 1]]
+if {$compared == 0} {
+    lappend faults "no port was timed"
+}
 if {[llength $faults] == 0} {
     puts "ok   timing/$corner $summary"
     exit 0

@@ -84,6 +84,9 @@ dict for {port entry} $original {
 
 set summary [format "%d ports timed, inputs within %.4f ns (%s), outputs up to %.4f ns pessimistic (%s), tolerance %.3f ns" \
     $compared {*}$input_worst {*}$output_loss $tolerance]
+if {$compared == 0} {
+    lappend faults "no port was timed"
+}
 if {[llength $faults] == 0} {
     puts "ok   sdc/$corner $summary"
     exit 0
