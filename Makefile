@@ -177,22 +177,128 @@ clean-layout:
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of the final
 # layout, each corner's timing view written in a session of its own
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES     := func shift
+HANDOFF_SCRIPTS   := flow/handoff.tcl scripts/handoff/standalone_sdc.tcl
+HANDOFF_REPORT    ?= build/signoff/orris_ce/report.json
+HANDOFF_LIMITS    := signoff/orris_ce.limits.toml
+# Slack difference allowed at a port between the Liberty view and the routed
+# netlist. The view's tables are sampled at a few slews and loads, and the
+# interpolation at the ports' 10 fF reached 10 ps at the slow corner.
+HANDOFF_TOLERANCE ?= 0.020
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
+PYTHON_EXE        ?= python3
+STA               ?= sta
 
-.PHONY: handoff
-handoff: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orris_ce.$(c).lib) $(HANDOFF_DIR)/orris_ce.gds
-	cp constraints/orris_ce.sdc $(HANDOFF_DIR)/orris_ce.sdc
+HANDOFF_VIEWS := $(HANDOFF_DIR)/orris_ce.gds $(HANDOFF_DIR)/orris_ce.lef \
+                 $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_DIR)/orris_ce.pg.v \
+                 $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orris_ce.$(c).lib \
+                     $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/orris_ce.$(m).$(c).sdc)) \
+                 $(HANDOFF_DIR)/dont_use.txt $(HANDOFF_DIR)/dont_use.count \
+                 $(HANDOFF_DIR)/cell_list.log $(HANDOFF_DIR)/cell_list.tcl \
+                 $(HANDOFF_DIR)/orris_ce.power.txt
 
-$(HANDOFF_DIR)/orris_ce.%.lib: $(FLOW_BUILD)/10_eco.odb flow/handoff.tcl
+.PHONY: handoff handoff-views handoff-check handoff-selftest
+handoff: handoff-views
+	@$(MAKE) --no-print-directory handoff-check
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# The func session of a corner writes its Liberty view, SPEF and func SDC,
+# and the shift session reads that SPEF again for the shift SDC. The typical
+# session also writes the netlists and the abstract.
+$(HANDOFF_DIR)/orris_ce.%.lib: $(FLOW_BUILD)/10_eco.odb $(HANDOFF_SCRIPTS) $(SDC_FILE)
 	@mkdir -p $(HANDOFF_DIR)
 	FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(SDC_FILE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
-	    $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+	HANDOFF_MODE=func $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.func.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/$*.func.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/orris_ce.func.%.sdc: $(HANDOFF_DIR)/orris_ce.%.lib
+	@test -s $@ || { echo "the func session of $* wrote no $@"; exit 1; }
+
+$(HANDOFF_DIR)/orris_ce.shift.%.sdc: $(HANDOFF_DIR)/orris_ce.%.lib
+	FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(SDC_FILE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
+	HANDOFF_MODE=shift $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.shift.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/$*.shift.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/orris_ce.v $(HANDOFF_DIR)/orris_ce.pg.v $(HANDOFF_DIR)/orris_ce.abstract.lef: \
+        $(HANDOFF_DIR)/orris_ce.tt_025C_1v80.lib
+	@test -s $@ || { echo "the typical session wrote no $@"; exit 1; }
+
+$(HANDOFF_DIR)/orris_ce.lef: $(HANDOFF_DIR)/orris_ce.abstract.lef scripts/handoff/finish_lef.tcl
+	$(TCLSH) scripts/handoff/finish_lef.tcl $< $@
 
 $(HANDOFF_DIR)/orris_ce.gds: $(FLOW_BUILD)/10_eco.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# The restricted cell list as the build made it, and the script that makes it
+$(HANDOFF_DIR)/dont_use.txt $(HANDOFF_DIR)/dont_use.count: $(HANDOFF_DIR)/%: $(SYNTH_DIR)/%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/cell_list.log: $(DONT_USE_FILE)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(SYNTH_DIR)/cell_list.log $@
+
+$(HANDOFF_DIR)/cell_list.tcl: scripts/cell_list.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# The SRAM power assumption beside the last sign-off run's figures; without
+# a run the note says so. FORCE, since the report may appear or change.
+# Where the run left its workload activity, the power of each corner is
+# computed from it as well.
+HANDOFF_ACTIVITY ?= $(dir $(HANDOFF_REPORT))activity/activity.tcl
+HANDOFF_POWER    := $(if $(wildcard $(HANDOFF_ACTIVITY)),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orris_ce.$(c).power.log))
+
+$(HANDOFF_DIR)/orris_ce.power.txt: scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(FLOW_BUILD)/10_eco.def \
+        $(HANDOFF_POWER) FORCE
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON_EXE) scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(FLOW_BUILD)/10_eco.def $(HANDOFF_REPORT) $@ \
+	    $(HANDOFF_POWER)
+
+$(HANDOFF_DIR)/orris_ce.%.power.log: $(HANDOFF_DIR)/orris_ce.%.lib $(HANDOFF_DIR)/orris_ce.func.%.sdc \
+        $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_ACTIVITY) scripts/handoff/corner_power.tcl
+	LIBERTY_FILES="$(CELL_DIR)/lib/sky130_fd_sc_hd__$*.lib $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)" \
+	NETLIST=$(HANDOFF_DIR)/orris_ce.v SPEF_FILE=$(HANDOFF_DIR)/orris_ce.$*.spef \
+	SDC_FILE=$(HANDOFF_DIR)/orris_ce.func.$*.sdc ACTIVITY_FILE=$(HANDOFF_ACTIVITY) \
+	    timeout 1800 $(STA) -no_splash -exit scripts/handoff/corner_power.tcl > $@.new 2>&1 \
+	    || { tail -n 5 $@.new; exit 1; }
+	mv $@.new $@
+
+# ---------------------------------------------------------------- hand-off check
+HANDOFF_LEF ?= $(HANDOFF_DIR)/orris_ce.lef
+HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_SESSION_TIMEOUT ?= 1200
+
+handoff-check:
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(HANDOFF_LEF) DEF_FILE=$(FLOW_BUILD)/10_eco.def PROJECT_SDC=$(SDC_FILE) \
+	CORNERS="$(HANDOFF_CHECK_CORNERS)" CELL_LIB_DIR=$(CELL_DIR)/lib \
+	SRAM_LIBS="$(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)" \
+	STA=$(STA) PYTHON_EXE=$(PYTHON_EXE) TOLERANCE=$(HANDOFF_TOLERANCE) \
+	CHECK_OUT=$(HANDOFF_CHECK_DIR) SESSION_TIMEOUT=$(HANDOFF_SESSION_TIMEOUT) \
+	    $(SHELL) scripts/handoff/check_handoff.sh 2>&1 | tee $(HANDOFF_CHECK_DIR).log; \
+	    exit $${PIPESTATUS[0]}
+
+# The check on the LEF with the faults of tests/cases/handoff/bad_pins.sed
+# must fail on the views and the GDS, and on nothing else
+HANDOFF_CASES    := tests/cases/handoff
+HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
+
+handoff-selftest: handoff-views
+	@mkdir -p $(HANDOFF_SELFTEST)
+	sed -f $(HANDOFF_CASES)/bad_pins.sed $(HANDOFF_DIR)/orris_ce.lef > $(HANDOFF_SELFTEST)/bad_pins.lef
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_LEF=$(HANDOFF_SELFTEST)/bad_pins.lef \
+	    HANDOFF_CHECK_DIR=$(HANDOFF_SELFTEST)/check HANDOFF_CHECK_CORNERS=tt_025C_1v80 \
+	    > $(HANDOFF_SELFTEST)/check.out 2>&1; status=$$?; cat $(HANDOFF_SELFTEST)/check.out; \
+	if [ $$status -ne 0 ] && grep -q '^handoff FAIL 2 of 5 items: views gds$$' $(HANDOFF_SELFTEST)/check.out \
+	        && grep -q '^FAIL pins .*smp_valid on met2 at north edge' $(HANDOFF_SELFTEST)/check.out \
+	        && grep -q '^FAIL netlist .*eq_data' $(HANDOFF_SELFTEST)/check.out \
+	        && grep -q '^FAIL gds/pins .*smp_valid' $(HANDOFF_SELFTEST)/check.out; then \
+	    echo "handoff selftest PASS: the check fails on the faults of $(HANDOFF_CASES)/bad_pins.sed"; \
+	else echo "handoff selftest FAIL: the check did not fail as expected"; exit 1; fi
 
 # ---------------------------------------------------------------- sign-off
 # Every result from a clean checkout to GDS, ECO included, then the sign-off
