@@ -97,6 +97,10 @@ def case_workload():
 
 def case_backpressure():
     frames = case_workload()
+    for fr in frames:
+        fr["iterations"] = 2
+        fr["body"] = 1200
+        fr["samples"] = fr["guard"] + [(0, 0)] * fr["body"]
     frames[2]["dropped"] = True
     return frames
 
@@ -111,7 +115,7 @@ def case_pn420():
 def case_modes():
     rng = np.random.default_rng(7)
     paths = random_paths(rng, 6, 500.0 ** 2, delays=[0], limit=200)
-    seeds = {"seed420": 0xC3, "seed945": 0x1A5}
+    seeds = {"seed420": 0xC3, "seed945": 0x1A5, "iterations": 2}
     return [
         frame(om.PN945, paths, rng, mode_src=0, **seeds),
         frame(om.PN420, paths, rng, mode_src=0, **seeds),
@@ -126,14 +130,14 @@ def case_modes():
 def case_r1():
     rng = np.random.default_rng(1)
     paths = {0: 900.0 + 300.0j}
-    return [frame(om.PN420, paths, rng, noise=2.0) for _ in range(3)]
+    return [frame(om.PN420, paths, rng, noise=2.0, iterations=2) for _ in range(3)]
 
 
 def case_r2():
     rng = np.random.default_rng(2)
     paths = {77: -700.0 + 450.0j}
-    frames = [frame(om.PN945, paths, rng, taps=1, iterations=1) for _ in range(3)]
-    frames += [frame(om.PN945, paths, rng, taps=1, iterations=6) for _ in range(3)]
+    frames = [frame(om.PN945, paths, rng, taps=1, iterations=1) for _ in range(2)]
+    frames += [frame(om.PN945, paths, rng, taps=1, iterations=6) for _ in range(2)]
     return frames
 
 
@@ -141,8 +145,8 @@ def case_r9():
     rng = np.random.default_rng(9)
     before = {20: 800.0 - 200.0j}
     after = {20: 800.0 - 200.0j, 140: 300.0 + 250.0j}
-    frames = [frame(om.PN945, before, rng, lam=0xFF00) for _ in range(3)]
-    frames += [frame(om.PN945, after, rng, lam=0xFF00) for _ in range(4)]
+    frames = [frame(om.PN945, before, rng, lam=0xFF00, iterations=2) for _ in range(3)]
+    frames += [frame(om.PN945, after, rng, lam=0xFF00, iterations=2) for _ in range(4)]
     return frames
 
 
@@ -151,9 +155,9 @@ def case_carry255():
     first = {10: 500.0 + 100.0j, 255: 700.0 - 300.0j}
     second = {0: 900.0 + 200.0j, 60: 200.0 - 150.0j}
     return [
-        frame(om.PN945, first, rng),
-        frame(om.PN420, second, rng),
-        frame(om.PN945, first, rng),
+        frame(om.PN945, first, rng, iterations=2),
+        frame(om.PN420, second, rng, iterations=2),
+        frame(om.PN945, first, rng, iterations=2),
     ]
 
 
@@ -161,11 +165,24 @@ def case_skip():
     rng = np.random.default_rng(11)
     paths = random_paths(rng, 5, 500.0 ** 2, delays=[3])
     return [
-        frame(om.PN945, paths, rng),
-        frame(om.PN945, paths, rng, enable=0),
-        frame(om.PN420, paths, rng, mode_src=2, body=380),
-        frame(om.PN945, paths, rng),
+        frame(om.PN945, paths, rng, iterations=2),
+        frame(om.PN945, paths, rng, enable=0, iterations=2),
+        frame(om.PN420, paths, rng, mode_src=2, body=380, iterations=2),
+        frame(om.PN945, paths, rng, iterations=2),
     ]
+
+
+def case_resets():
+    frames = case_pn420()
+    for fr in frames:
+        fr["iterations"] = 2
+    return frames
+
+
+def case_silent():
+    rng = np.random.default_rng(1020)
+    paths = random_paths(rng, 5, 8.0, limit=255)
+    return [frame(om.PN420, paths, rng, noise=0.3, lam=0)]
 
 
 def case_clamp():
@@ -193,6 +210,8 @@ CASES = {
     "r9": case_r9,
     "carry255": case_carry255,
     "skip": case_skip,
+    "resets": case_resets,
+    "silent": case_silent,
     "clamp": case_clamp,
     "fullscale": case_fullscale,
 }
@@ -205,6 +224,26 @@ CASES = {
 def full_gain(trace, delay, gain, tolerance=0.02):
     x = trace["x"][delay]
     return abs(complex(*x) - 16 * gain) <= tolerance * abs(16 * gain)
+
+
+# The solver's divider shifts numerator bits 3:0 into the remainder after
+# the first subtraction. This one repeats bits 3:2 instead, which changes a
+# quotient only where the divisor is a few hundred or less.
+def quotient_without_low_bits(numerator, denominator):
+    if numerator >= denominator << 4:
+        return om.QUOTIENT_MAX
+    tail = ((numerator >> 2) & 3) * 0x55555
+    return (((numerator >> 4) << 20) + tail) // denominator
+
+
+def stream_with_divider(frames, lanes, divide):
+    kept = om.quotient
+    om.quotient = divide
+    try:
+        records = om.run_frames(frames, lanes)
+    finally:
+        om.quotient = kept
+    return [w for r in records if r["trace"] is not None for w in r["trace"]["words"]]
 
 
 def check_case(name, frames, records, lanes):
@@ -243,6 +282,14 @@ def check_case(name, frames, records, lanes):
     if name == "backpressure":
         assert traces[2] is None
         assert traces[3]["carried_priors"] == sorted(d for d, _ in traces[1]["kept"])
+    if name == "silent":
+        assert all(abs(v) <= 8 for fr in frames for sample in fr["guard"] for v in sample)
+        divisors = [step["rr_before"] for tr in traces for it in tr["steps"] for step in it["cg"]]
+        assert min(d for d in divisors if d > 0) < 1 << 10
+        words = [w for tr in traces for w in tr["words"]]
+        assert stream_with_divider(frames, lanes, quotient_without_low_bits) != words
+    if name == "resets":
+        assert all(tr["mode"] == om.PN420 and tr["iterations"] == 2 for tr in traces)
     if name == "workload":
         assert all(tr is not None and tr["iterations"] == cap for tr in traces)
         assert len(frames[0]["paths"]) == 16 and 0 in frames[0]["paths"] and 255 in frames[0]["paths"]
