@@ -48,9 +48,10 @@ The report's lines of run S3 follow.
 
 Control mutant 111 keeps the divider's dividend tail still while the
 divider runs, so bits 3:2 of the numerator are shifted in ten times in
-place of bits 3:0 and zeros. The quotient then changes only where the
-divisor is a few hundred or less, which happens in the last solver steps of
-a window whose residual has almost gone. The new case ``silent`` (a PN420
+place of bits 3:0 and zeros. The quotient then changes only for divisors
+below about 2^18, and a solved gain only for divisors of a few hundred,
+which occur in the last solver steps of a window whose residual has almost
+gone. The new case ``silent`` (a PN420
 window of five paths of about one LSB under 0.3 LSB of noise, LAMBDA 0) has
 divisors down to 462, and its generator asserts that such a divider changes
 the stream. The pn420 run plays it after fullscale and fails under mutant

@@ -226,9 +226,10 @@ def full_gain(trace, delay, gain, tolerance=0.02):
     return abs(complex(*x) - 16 * gain) <= tolerance * abs(16 * gain)
 
 
-# The solver's divider shifts numerator bits 3:0 into the remainder after
-# the first subtraction. This one repeats bits 3:2 instead, which changes a
-# quotient only where the divisor is a few hundred or less.
+# The solver's divider shifts numerator bits 3:0 and then zeros into its
+# remainder. This faulty one shifts bits 3:2 in every cycle, which changes a
+# quotient only for divisors below about 2^18 and a solved gain only for far
+# smaller ones.
 def quotient_without_low_bits(numerator, denominator):
     if numerator >= denominator << 4:
         return om.QUOTIENT_MAX
