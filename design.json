@@ -73,7 +73,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 23,
+    "seconds": 25,
     "plusargs": [
       "+test=workload +seed=1 +verilator+error+limit+100",
       "+test=pn420 +seed=2 +verilator+error+limit+100",
