@@ -5,16 +5,19 @@ Run 07: mutant survivors and bench time
 1 Runs
 ======
 
-Runs S3 and S4 are partial sign-off runs on the RTL of run S2 with the
-testbench of commit 7ca5bb3. The RTL was not changed. The runs are listed
-below.
+Runs S3 to S6 are partial sign-off runs on the RTL of run S2. The RTL was
+not changed. S3 and S4 judged the testbench of commit 7ca5bb3, and S5 and
+S6 the final one of commit 5c25e64, which adds one reset point and the
+spread samples of reset_smp. The runs are listed below.
 
-====  ================================================================  ========
-Run   Command                                                           Time
-====  ================================================================  ========
-S3    ``signoff run signoff/orris_ce.toml --only mutants -j 3``         816 s
-S4    ``signoff run signoff/orris_ce.toml --only bench,coverage -j 4``  139 s
-====  ================================================================  ========
+====  =======  ================================================================  ========
+Run   Commit   Command                                                           Time
+====  =======  ================================================================  ========
+S3    7ca5bb3  ``signoff run signoff/orris_ce.toml --only mutants -j 3``         816 s
+S4    7ca5bb3  ``signoff run signoff/orris_ce.toml --only bench,coverage -j 4``  139 s
+S5    5c25e64  ``signoff run signoff/orris_ce.toml --only mutants -j 3``         860 s
+S6    5c25e64  ``signoff run signoff/orris_ce.toml --only bench,coverage -j 3``  169 s
+====  =======  ================================================================  ========
 
 Between the two, each survivor was judged against the testbench in a
 scratch build under ``build/sim``, made as the command's own bench build
@@ -29,18 +32,19 @@ caught before S3 was started.
 
 The verdicts of the two pools are compared below.
 
-========  ==========  ==========  =======
-Pool      S2          S3          Bar
-========  ==========  ==========  =======
-all       25 of 30    25 of 30    26
-control   16 of 20    17 of 20    14
-========  ==========  ==========  =======
+========  ==========  ==========  ==========  =======
+Pool      S2          S3          S5          Bar
+========  ==========  ==========  ==========  =======
+all       25 of 30    25 of 30    25 of 30    26
+control   16 of 20    17 of 20    17 of 20    14
+========  ==========  ==========  ==========  =======
 
-The report's lines of run S3 follow.
+S5 gave every mutant the verdict of S3. The report's lines of run S5
+follow.
 
 .. code-block:: text
 
-   OPEN  mutants      1 of 2 items passed, 816 s
+   OPEN  mutants      1 of 2 items passed, 860 s
      fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
      pass control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent, 1 set aside)
    111,control,caught,"test=pn420,seed=2,...","rtl/ce_cg_divider.v:63: u_cg_solver.u_divider.running
@@ -72,10 +76,11 @@ Number  Mutant                                Tests tried, none exposing it     
 4       ``lfsr_delay`` never reset            core reset of 120 ns during the tap seeding, with   proof ``delay``
                                               ``lfsr_delay`` at 153 or 193
 8       ``u_vec_gate`` SCE stuck at 1         samples every 2 to 6 ``smp_clk`` cycles in the      argument
-                                              modes run
+                                              modes and reset_smp runs
 24      Q write window past cycle 298         the existing full-support runs at the iteration     argument
                                               cap (workload, merged support of 32 slots)
-27      ``entry_valid`` never reset           core reset of 120 ns during the pruner's ranking,   argument
+27      ``entry_valid`` never reset           core resets of 120 ns among the first iteration's   argument
+                                              offers and during the pruner's ranking, each
                                               with all 16 entries valid
 29      ``last_3`` never reset                core reset of 120 ns in the cycle with ``last_3``   proof ``last3``
                                               high, tried at two offsets
@@ -83,7 +88,8 @@ Number  Mutant                                Tests tried, none exposing it     
 
 Each reset in the table is a core reset of the specification's minimum
 length, asserted at a fixed number of core cycles after the guard's last
-sample (5,720, 5,748, 5,924 and 5,925 in a PN420 window at two iterations),
+sample (3,000, 5,720, 5,748, 5,924 and 5,925 in a PN420 window at two
+iterations),
 followed by a read of LAMBDA in the first cycle after the release and by a
 frame checked against the model from zero state (``reset_core`` run). A
 scratch probe showed that the registers held the values above when the
@@ -166,44 +172,46 @@ their timing are unchanged, and so are ``bench_estimate_cycles`` (38,745)
 and ``bench_pn420_cycles`` (28,734). The command's bench build takes no
 options from the project, so only the runs themselves were changed.
 
-The CPU seconds of each run are compared below. S2 and S4 are the
+The CPU seconds of each run are compared below. S2 and S6 are the
 command's figures (``cpu`` in each ``bench/run.*.log``) under the load of
 the other jobs on the machine. The quiet columns come from one run at a
-time, on the same machine at a load of about 3, with the command's bench
-build of commits 8d1a04b and 7ca5bb3. Each ``design.json`` plusargs entry
+time, on the same machine at a load under 1, with the command's bench
+build of commits 8d1a04b and 5c25e64. Each ``design.json`` plusargs entry
 was run as the command's ``bench/run.*.log.cmd`` lines give it
 (``obj/bench +verilator+seed+1 ARGS +period_ns=12.5`` from the top of the
 tree), and the ``cpu`` line that the simulator prints was read.
 
 ===========  =======  =======  ============  ============
-Run          S2       S4       Quiet before  Quiet after
+Run          S2       S6       Quiet before  Quiet after
 ===========  =======  =======  ============  ============
-workload     3.33     2.67     3.01          2.89
-pn420        4.02     4.46     2.55          3.34
-modes        4.78     1.69     2.91          1.30
-registers    3.12     0.78     1.68          1.32
-counters     4.87     1.67     4.15          2.48
-reset_core   2.54     1.99     1.35          1.80
-reset_smp    2.22     0.79     1.24          0.52
-reset_reg    1.01     0.47     1.04          0.37
-reset_phase  2.10     1.47     1.79          1.63
-reset_all    1.16     0.86     0.98          0.63
-r1_r2        2.98     2.40     2.61          1.85
-r9_carry255  6.19     3.09     4.00          2.70
-Total        38.31    22.32    27.30         20.83
+workload     3.33     3.08     3.11          2.64
+pn420        4.02     3.97     3.33          2.18
+modes        4.78     1.68     3.63          0.92
+registers    3.12     1.27     2.26          0.77
+counters     4.87     2.32     4.62          1.44
+reset_core   2.54     3.09     2.21          1.65
+reset_smp    2.22     0.98     1.47          0.69
+reset_reg    1.01     0.45     0.97          0.38
+reset_phase  2.10     1.58     2.49          1.20
+reset_all    1.16     0.90     1.14          0.39
+r1_r2        2.98     2.85     3.70          1.85
+r9_carry255  6.19     2.92     4.13          2.42
+Total        38.31    25.08    33.05         16.53
 ===========  =======  =======  ============  ============
 
-A second pair of quiet runs gave 32.70 s before and 19.83 s after. The
-command's ``rtl_simulation_s`` fell from 38.3 s to 22.3 s against its limit
-of 40 s, and ``design.json`` now declares 23 s. The pn420 and
-reset_core runs grew, because they now hold the near-silent case and the
-resets inside an estimate.
+Two earlier pairs at a load of about 3 gave 27.30 s and 32.70 s before,
+and 20.83 s and 19.83 s after (the latter two without the reset point at
+3,000). The command's ``rtl_simulation_s`` fell from 38.3 s in S2 to
+22.3 s in S4 and 25.1 s in S6, under load, against its limit of 40 s, and
+``design.json`` now declares 25 s. The pn420 and reset_core runs take a
+larger share than before, because they now hold the near-silent case and
+the resets inside an estimate.
 
 5 Coverage
 ==========
 
-Run S4 passed with lines at 98.41% (1,484 of 1,508) and branches at 97.86%
-(687 of 702), against 98.54% and 98.01% in S2. The one branch lost is the
+Runs S4 and S6 passed with lines at 98.41% (1,484 of 1,508) and branches at
+97.86% (687 of 702), against 98.54% and 98.01% in S2. The one branch lost is the
 negative clamp of the solver's gain update (``rtl/ce_cg_solver.v``, line
 347), which the model reaches in no case of either testbench, so it was
 hit by a window that no case holds.
@@ -223,4 +231,5 @@ hit by a window that no case holds.
 - The near-silent case exposes mutant 111 through one seed. Another lane
   count can lose the effect, and the generator then stops with an
   assertion.
-- The CPU figures vary by about a third with the machine's load.
+- The CPU figures vary by about a third with the machine's load, and the
+  bench's declared 25 s is the loaded figure of S6.
