@@ -5,18 +5,18 @@ Run 07: mutant survivors and bench time
 1 Runs
 ======
 
-Runs S3 to S6 are partial sign-off runs on the RTL of run S2. The RTL was
-not changed. S3 and S4 judged the testbench of commit 7ca5bb3, and S5 and
-S6 the final one of commit 5c25e64, which adds one reset point and the
+Runs P1 to P4 are partial sign-off runs on the RTL of run S2. The RTL was
+not changed. P1 and P2 judged the testbench of commit 7ca5bb3, and P3 and
+P4 the final one of commit 5c25e64, which adds one reset point and the
 spread samples of reset_smp. The runs are listed below.
 
 ====  =======  ================================================================  ========
 Run   Commit   Command                                                           Time
 ====  =======  ================================================================  ========
-S3    7ca5bb3  ``signoff run signoff/orris_ce.toml --only mutants -j 3``         816 s
-S4    7ca5bb3  ``signoff run signoff/orris_ce.toml --only bench,coverage -j 4``  139 s
-S5    5c25e64  ``signoff run signoff/orris_ce.toml --only mutants -j 3``         860 s
-S6    5c25e64  ``signoff run signoff/orris_ce.toml --only bench,coverage -j 3``  169 s
+P1    7ca5bb3  ``signoff run signoff/orris_ce.toml --only mutants -j 3``         816 s
+P2    7ca5bb3  ``signoff run signoff/orris_ce.toml --only bench,coverage -j 4``  139 s
+P3    5c25e64  ``signoff run signoff/orris_ce.toml --only mutants -j 3``         860 s
+P4    5c25e64  ``signoff run signoff/orris_ce.toml --only bench,coverage -j 3``  169 s
 ====  =======  ================================================================  ========
 
 Between the two, each survivor was judged against the testbench in a
@@ -25,7 +25,7 @@ scratch build under ``build/sim``, made as the command's own bench build
 the command's mutated netlist, and run with ``+signoff_mutant=N`` from a
 zero start and from all ones, as the command runs a survivor. The 41
 mutants that S2 had caught were run the same way, and all were still
-caught before S3 was started.
+caught before P1 was started.
 
 2 Mutants
 =========
@@ -33,13 +33,13 @@ caught before S3 was started.
 The verdicts of the two pools are compared below.
 
 ========  ==========  ==========  ==========  =======
-Pool      S2          S3          S5          Bar
+Pool      S2          P1          P3          Bar
 ========  ==========  ==========  ==========  =======
 all       25 of 30    25 of 30    25 of 30    26
 control   16 of 20    17 of 20    17 of 20    14
 ========  ==========  ==========  ==========  =======
 
-S5 gave every mutant the verdict of S3. The report's lines of run S5
+P3 gave every mutant the verdict of P1. The report's lines of run P3
 follow.
 
 .. code-block:: text
@@ -172,7 +172,7 @@ their timing are unchanged, and so are ``bench_estimate_cycles`` (38,745)
 and ``bench_pn420_cycles`` (28,734). The command's bench build takes no
 options from the project, so only the runs themselves were changed.
 
-The CPU seconds of each run are compared below. S2 and S6 are the
+The CPU seconds of each run are compared below. S2 and P4 are the
 command's figures (``cpu`` in each ``bench/run.*.log``) under the load of
 the other jobs on the machine. The quiet columns come from one run at a
 time, on the same machine at a load under 1, with the command's bench
@@ -182,7 +182,7 @@ was run as the command's ``bench/run.*.log.cmd`` lines give it
 tree), and the ``cpu`` line that the simulator prints was read.
 
 ===========  =======  =======  ============  ============
-Run          S2       S6       Quiet before  Quiet after
+Run          S2       P4       Quiet before  Quiet after
 ===========  =======  =======  ============  ============
 workload     3.33     3.08     3.11          2.64
 pn420        4.02     3.97     3.33          2.18
@@ -202,7 +202,7 @@ Total        38.31    25.08    33.05         16.53
 Two earlier pairs at a load of about 3 gave 27.30 s and 32.70 s before,
 and 20.83 s and 19.83 s after (the latter two without the reset point at
 3,000). The command's ``rtl_simulation_s`` fell from 38.3 s in S2 to
-22.3 s in S4 and 25.1 s in S6, under load, against its limit of 40 s, and
+22.3 s in P2 and 25.1 s in P4, under load, against its limit of 40 s, and
 ``design.json`` now declares 25 s. The pn420 and reset_core runs take a
 larger share than before, because they now hold the near-silent case and
 the resets inside an estimate.
@@ -210,7 +210,7 @@ the resets inside an estimate.
 5 Coverage
 ==========
 
-Runs S4 and S6 passed with lines at 98.41% (1,484 of 1,508) and branches at
+Runs P2 and P4 passed with lines at 98.41% (1,484 of 1,508) and branches at
 97.86% (687 of 702), against 98.54% and 98.01% in S2. The one branch lost is the
 negative clamp of the solver's gain update (``rtl/ce_cg_solver.v``, line
 347), which the model reaches in no case of either testbench, so it was
@@ -232,4 +232,4 @@ hit by a window that no case holds.
   count can lose the effect, and the generator then stops with an
   assertion.
 - The CPU figures vary by about a third with the machine's load, and the
-  bench's declared 25 s is the loaded figure of S6.
+  bench's declared 25 s is the loaded figure of P4.
