@@ -314,9 +314,10 @@ signoff: layout handoff
 # ---------------------------------------------------------------- landing checks
 # The README's test command. Function checks of the sign-off command, the
 # flow through placement with its checks, the equivalence proof of the
-# placed netlist, early sign-off on the placed DEF and the floorplan check.
+# placed netlist, early sign-off on the placed DEF, the floorplan check and
+# the own checks' failures on their bad inputs.
 CI_BUILD ?= build/ci
-CI_STEPS := ci-model ci-function ci-flow ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-model ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-selftest
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -342,3 +343,6 @@ ci-early: $(FLOW_BUILD)/6_place_detail.odb
 
 ci-floorplan: $(FLOW_BUILD)/6_place_detail.odb
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_STAGE=6_place_detail
+
+ci-selftest: $(DONT_USE_FILE)
+	$(MAKE) --no-print-directory own-checks-selftest
