@@ -73,9 +73,6 @@ mutate chipsce ce_chip_store 1 -e "/u_chip_gate (\$/,/);/ s/\\.scan_en (scan_en)
 mutate vecgap ce_chip_store 1 -e "/u_vec_gate (\$/,/);/ s/\\.scan_en (scan_en)/.scan_en (1'b1)/"
 
 # Top-K valid flags, survivor 27, and flags that are never cleared
-for name in novalid noclear; do
-    mutate $name ce_selector 1 -e 's/^    ce_topk #(/    ce_topk_mutant #(/'
-done
 mutate novalid ce_topk 2 \
     -e 's/^    always @(posedge clk or negedge rst_n) begin$/    always @(posedge clk) begin/' \
     -e '/^        if (!rst_n)$/{N;d;}' \
@@ -88,13 +85,15 @@ mutate noclear ce_topk 2 \
 # ----------------------------------------------------------------------------
 # Proofs
 # ----------------------------------------------------------------------------
-# prove NAME EXPECTED TOP DEFINES FILES [CHECKS [CUTS [FREE_INIT]]]
+# prove NAME EXPECTED TOP DEFINES FILES [CHECKS [CUTS [FREE_INIT [ENGINE]]]]
 # CHECKS run on the RTL modules before flattening, CUTS after it.
-# FREE_INIT names registers that start from any value.
+# FREE_INIT names registers that start from any value. ENGINE pdr takes
+# the miter straight to property directed reachability.
 prove() {
     name=$1
     expected=$2
     dir=$out/$name
+    rm -f $dir/verdict
     keep=""
     if [ -n "$8" ]; then
         keep="w:* $8 %d"
@@ -127,12 +126,16 @@ YS
     # A miter that dprove leaves open is written out reduced (sm01.aig),
     # and exact reachability on BDDs then settles the small ones.
     rm -f $dir/sm01.aig
-    (cd $dir && timeout 600 yosys-abc -c "read_aiger miter.aig; strash; &get; &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500" > abc.log 2>&1)
+    if [ "$9" = pdr ]; then
+        (cd $dir && timeout 900 yosys-abc -c "read_aiger miter.aig; strash; &get; &scl; &put; pdr -T 800" > abc.log 2>&1)
+    else
+        (cd $dir && timeout 600 yosys-abc -c "read_aiger miter.aig; strash; &get; &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500" > abc.log 2>&1)
+    fi
     if grep -qi 'UNDECIDED' $dir/abc.log && [ -f $dir/sm01.aig ]; then
         (cd $dir && timeout 600 yosys-abc -c "read_aiger sm01.aig; reach -F 100000 -B 5000000 -T 500" > reach.log 2>&1)
         cat $dir/reach.log >> $dir/abc.log
     fi
-    if grep -q 'Networks are equivalent\|The miter is proved unreachable' $dir/abc.log; then
+    if grep -q 'Networks are equivalent\|The miter is proved unreachable\|^Property proved' $dir/abc.log; then
         result=equal
     elif grep -qi 'Networks are not equivalent\|was asserted in frame' $dir/abc.log; then
         result=different
@@ -148,12 +151,12 @@ YS
 
 residual="rtl/ce_chip_store.v rtl/ce_residual.v"
 solver="rtl/ce_cg_divider.v rtl/ce_cg_solver.v"
-selector="rtl/ce_topk.v rtl/ce_selector.v"
 
 # The solver's datapath is cut at q_word and x_new, the only data that
 # reach the ports whose logic reads q_write, and both copies share the cut
 # values. The checks confirm that no mutated logic drives that data.
-solver_checks="select -assert-none ce_cg_solver/w:q_word ce_cg_solver/w:x_new %u %ci* ce_cg_solver/w:q_write %i"
+solver_checks="select -assert-any ce_cg_solver/w:q_write
+select -assert-none ce_cg_solver/w:q_word ce_cg_solver/w:x_new %u %ci* ce_cg_solver/w:q_write %i"
 solver_cuts="cutpoint w:u_orig.q_word w:u_orig.x_new
 cd solver_miter
 connect -set \\u_mut.q_word \\u_orig.q_word
@@ -172,8 +175,8 @@ prove vecsce equal chip_store_miter "" rtl/ce_chip_store.v &
 prove chipsce different chip_store_miter "" rtl/ce_chip_store.v &
 prove vecgap different chip_store_miter "-D NO_RULE" rtl/ce_chip_store.v &
 wait
-prove novalid equal selector_miter "" "$selector" "" "" "w:u_mut.u_top.entry_valid" &
-prove noclear different selector_miter "" "$selector" "" "" "w:u_mut.u_top.entry_valid" &
+prove novalid equal topk_miter "" rtl/ce_topk.v "" "" "w:u_mut.entry_valid" pdr &
+prove noclear different topk_miter "" rtl/ce_topk.v "" "" "w:u_mut.entry_valid" pdr &
 wait
 
 passed=0
