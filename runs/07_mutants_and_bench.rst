@@ -75,11 +75,11 @@ Number  Mutant                                Tests tried, none exposing it     
 ======  ====================================  ==================================================  =================
 4       ``lfsr_delay`` never reset            core reset of 120 ns during the tap seeding, with   proof ``delay``
                                               ``lfsr_delay`` at 153 or 193
-8       ``u_vec_gate`` SCE stuck at 1         samples every 2 to 6 ``smp_clk`` cycles in the      argument
+8       ``u_vec_gate`` SCE stuck at 1         samples every 2 to 6 ``smp_clk`` cycles in the      proof ``vecsce``
                                               modes and reset_smp runs
-24      Q write window past cycle 298         the existing full-support runs at the iteration     argument
+24      Q write window past cycle 298         the existing full-support runs at the iteration     proof ``cnt298``
                                               cap (workload, merged support of 32 slots)
-27      ``entry_valid`` never reset           core resets of 120 ns among the first iteration's   argument
+27      ``entry_valid`` never reset           core resets of 120 ns among the first iteration's   proof ``novalid``
                                               offers and during the pruner's ranking, each
                                               with all 16 entries valid
 29      ``last_3`` never reset                core reset of 120 ns in the cycle with ``last_3``   proof ``last3``
@@ -124,9 +124,8 @@ reset synchronizer, the original against a copy without the reset, every
 input free in every cycle (the reset pin and the clock included), from a
 zero start. A copy with ``last_3`` stuck at 0 is found different, which
 shows that the method can fail. The script prints the lines below and takes
-45 s. Mutant 27 was not proved, because its equivalence needs the
-sequencer's order of ``iter_start`` and the merge, which no unit-sized miter
-holds.
+45 s. Mutants 8, 24 and 27 are proved in section 6, each under a stated
+rule on its inputs.
 
 .. code-block:: text
 
@@ -154,7 +153,8 @@ not depend on the data, the support or the iteration cap. The probe saw
 all 624 step ends of the twelve runs at cycle 301 or 303.
 
 The all pool therefore stays at 25 of 30 unless the command proves these
-mutants equivalent itself. Its own proof (``mutants/proofs``) runs on the
+mutants equivalent itself, since the project's own proofs do not enter its
+count. Its own proof (``mutants/proofs``) runs on the
 whole flat design and times out after 20 s. The row in
 ``signoff/pending`` stands, with the reasons given here.
 
@@ -216,11 +216,98 @@ negative clamp of the solver's gain update (``rtl/ce_cg_solver.v``, line
 347), which the model reaches in no case of either testbench, so it was
 hit by a window that no case holds.
 
-6 Not checked
+6 Unit proofs of survivors 8, 24 and 27
+=======================================
+
+The three survivors are proved by miters of one unit, the original against
+a copy with the mutation of the command's list (``mutants.csv``), in the
+method of the residual proofs: a zero start, the reset synchronizer in
+front, and every input free in every cycle, the clock and the reset pin
+included. Where the unit's driver never produces some input sequence, the
+miter holds that input at 0 there, and the rule is stated below. Each proof
+has a broken copy that must be found different. The proofs are listed
+below.
+
+=========  ========  ==========  ===============================================  =========
+Survivor   Proof     Unit        Input rule                                       Result
+=========  ========  ==========  ===============================================  =========
+24         cnt298    solver      none                                             equal
+8          vecsce    chip store  a step with ``vec_first`` low follows a step     equal
+27         novalid   top-K list  no insert from a core reset to the first clear   equal
+=========  ========  ==========  ===============================================  =========
+
+Survivor 24 removes ``cnt < 9'd298`` from ``q_write``. The write registers
+of the vector port are the only readers of ``q_write``, and the data that
+they take beside it are ``q_word`` and ``x_new``. The miter cuts both
+copies at these two signals and feeds them the same free values, after a
+Yosys check that ``q_write`` is not in their input cone. The datapath then
+drops out, and every output port is compared in every cycle. What remains
+is the control: the state, ``cnt``, the phase, the pq count and the
+divider's counter, 51 registers after ``dprove``'s reductions. ``dprove``
+left it open after 60 s (its ``pdr`` reached frame 235), and BDD
+reachability proved it in 3,505 iterations and 13 s. The extra window is
+therefore never open in a step, whatever the inputs, which confirms the
+argument of section 3 without resting on the probe's twelve runs. A copy whose
+window ends at 297 (``cnt297``) is found different.
+
+Survivor 8 lets the chip vector load on every edge. The miter compares
+``chip_vec`` on the edge after each step, when the correlator's
+``sample_valid`` loads its broadcast registers, and the other outputs in
+every cycle. The rule comes from the correlator's RTL, where ``in_valid`` is
+the continuous reads of a group or the residual stream, so a sample with
+``in_n`` above 0 always follows a sample on the previous edge. Without the
+rule the miter is found different (``vecgap``), so the rule is needed, and
+a gate stuck open on the chip register (``chipsce``) is found different as
+well.
+
+Survivor 27 was first tried on the whole selector, with offers, merge
+starts and ranking inserts held at 0 until the first clear. Signal
+correspondence merged few registers (2,898 to 2,729), because the valid
+flags of the two copies agree only after the clear. ``dprove`` (60 s),
+``pdr`` on the full and the reduced miter (600 s each, frames 55 and 16)
+and BDD reachability on the reduced miter of 1,574 registers (no result in
+6 minutes) left it undecided. The proof was then taken on ``ce_topk``, with
+the mutant's ``entry_valid`` starting from any value. It compares
+``list_valid`` and the tag of every valid entry once the list has been
+cleared, which is what the merge (``pick_ok``) and the pruner
+(``read_ok``) read. The rule holds because the sequencer issues
+``iter_start`` in ``S_ITER``, together with the correlator's start, before
+any offer, merge or ranking. ``pdr`` proved it in 209 s. A copy whose flags
+are never cleared (``noclear``) is found different.
+
+The lines of ``sh tests/formal/run_formal.sh`` follow. It took 9 min 17 s,
+with at most four proofs side by side, and the solver miters take about
+two minutes each to build in Yosys.
+
+.. code-block:: text
+
+     last3: equal, as expected
+     delay: equal, as expected
+     stuck3: different, as expected
+     cnt298: equal, as expected
+     cnt297: different, as expected
+     vecsce: equal, as expected
+     chipsce: different, as expected
+     vecgap: different, as expected
+     novalid: equal, as expected
+     noclear: different, as expected
+   FORMAL PASS 10 of 10 proofs as expected
+
+7 Not checked
 =============
 
-- The all pool still fails at 25 of 30. Mutants 8, 24 and 27 rest on the
-  arguments above and were not proved.
+- The all pool still fails at 25 of 30. Mutants 8, 24 and 27 are proved
+  by the project's miters (section 6), which the command does not count.
+- The input rules of proofs ``vecsce`` and ``novalid`` rest on the
+  correlator's and the sequencer's RTL as read, not on a proof of those
+  units.
+- Survivor 27 is proved on ``ce_topk``. That the merge and the pruner read
+  an entry only with its flag is read from the selector's and the pruner's
+  RTL, and the miter of the whole selector stayed undecided.
+- The proofs model the clocks as logic (``clk2fflogic``), in which a
+  register with an asynchronous reset can load on the edge that releases
+  it. Both copies are modelled alike, but that edge is not timed as the
+  hardware times it.
 - gatesim was not run on the shortened bench, because this worktree has no
   synthesized or routed netlist. Its runs are shorter than before, so its
   time-outs are further off, but the runs were not judged on the netlists.
