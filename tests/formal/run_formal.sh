@@ -5,8 +5,8 @@
 # Run from the top of the repository. Each mutant copy is written under
 # build/formal, so the RTL itself is never changed. A miter starts from all
 # zeros, takes every input freely in every cycle, including the reset pin
-# and the clock, and is proved with signal correspondence. Scan mode and
-# the clock gates' test pins are held at 0. Every broken copy must be found
+# and the clock, and is proved with ABC. Scan mode and the clock gates'
+# test pins are held at 0. Every broken copy must be found
 # different, or the proof method is broken.
 
 root=$(pwd)
