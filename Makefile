@@ -344,5 +344,10 @@ ci-early: $(FLOW_BUILD)/6_place_detail.odb
 ci-floorplan: $(FLOW_BUILD)/6_place_detail.odb
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_STAGE=6_place_detail
 
+# The unit proofs of the mutant survivors, about 9 minutes on 4 cores
+.PHONY: formal
+formal:
+	$(SHELL) tests/formal/run_formal.sh
+
 ci-selftest: $(DONT_USE_FILE)
 	$(MAKE) --no-print-directory own-checks-selftest

@@ -68,7 +68,9 @@ the effect away.
 ===========================
 
 The five survivors change no port in any cycle of a functional run. The
-tests tried for each, and the reason, are listed below.
+command ran each of them against all twelve runs of the bench, and none of
+the runs exposed it. The tests aimed at each survivor, and what settled
+it, are listed below.
 
 ======  ====================================  ==================================================  =================
 Number  Mutant                                Tests tried, none exposing it                       Settled by
