@@ -10,7 +10,8 @@ seven SRAM macros inside. Its ports and their behaviour are given in the
 document Orris-CE interface, and its function in the Orris-CE specification.
 This note gives what chip integration needs beyond those. Every figure below
 comes from the final layout (the ECO stage's database) of run S3, its
-sign-off run, or the hand-off check on it. The design is not signed off, as
+sign-off run, or the hand-off check on it. The release run S4 rebuilt the
+same layout, with an identical final DEF, and gave the same figures. The design is not signed off, as
 the README states.
 
 2 Views
