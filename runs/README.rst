@@ -137,6 +137,39 @@ without taps, fill and decap.
      - 0 (deck)
      - 70,088
      - 09_third_signoff
+   * - F09
+     - 07204db
+     - clean rebuild for the release, routed
+     - +0.541
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 70,088
+     - 10_release
+   * - S4
+     - 07204db
+     - sign-off of F09
+     - +0.727
+     - 0
+     - +0.112
+     - 0
+     - 0 (deck)
+     - 70,088
+     - 10_release
+   * - R1
+     - 07204db
+     - release bars on F09
+     - +0.727
+     - 0
+     - +0.112
+     - 0
+     - 0 (deck)
+     - 70,088
+     - 10_release
+
+Partial runs P1 to P4 (``--only`` runs of the bench and the mutants) are
+listed in ``07_mutants_and_bench.rst``.
 
 The layout picture ``layout.png`` is of run F08, drawn by
 ``scripts/draw_layout.tcl``.
