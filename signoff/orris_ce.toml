@@ -5,7 +5,9 @@
 include = "signoff/orris_ce.limits.toml"
 design  = "design.json"
 
-# About 67,000 placed cells and seven macros: every tool gets three times its time
+# About 67,000 placed cells and seven macros: every tool gets three times its
+# time. The mutants' proofs keep their 20 s limit at any patience (run M1 at
+# 30 wrote the same command lines), so a larger value gains nothing there.
 patience = 3
 
 # The layout folder, so that a run can judge a layout built elsewhere
