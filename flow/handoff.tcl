@@ -13,6 +13,9 @@ set corner   $::env(HANDOFF_CORNER)
 set mode     $::env(HANDOFF_MODE)
 set out_dir  $::env(HANDOFF_DIR)
 set stage    10_eco
+if {[info exists ::env(HANDOFF_STAGE)] && $::env(HANDOFF_STAGE) ne ""} {
+    set stage $::env(HANDOFF_STAGE)
+}
 set kit_lib  $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__${corner}.lib
 set rc_side  [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 set rc_file  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.${rc_side}.calibre
@@ -28,6 +31,9 @@ foreach lef $sram_lefs {
 read_liberty $kit_lib
 foreach lib $sram_libs {
     read_liberty $lib
+}
+if {![file exists $build_dir/$stage.odb]} {
+    error "handoff: no database $build_dir/$stage.odb"
 }
 read_db $build_dir/$stage.odb
 
@@ -47,12 +53,17 @@ read_sdc $::env(SDC_FILE)
 # ---------------------------------------------------------------- standalone constraints
 write_standalone_sdc $mode $corner $out_dir/orris_ce.$mode.$corner.sdc
 
-if {$mode ne "func"} {
+# ---------------------------------------------------------------- timing view
+# The project's SDC sets a driving cell on every input, core_clk included.
+# The router's timing model leaves port drivers out of its arcs (the views
+# came out the same without them), and the hand-off check's wrapper session
+# adds the driver at the view's pins, where a double count would show.
+if {$mode eq "func"} {
+    write_timing_model -library_name orris_ce_$corner $out_dir/orris_ce.$corner.lib
+} else {
+    write_timing_model -library_name orris_ce_${mode}_$corner $out_dir/orris_ce.$mode.$corner.lib
     exit
 }
-
-# ---------------------------------------------------------------- timing view
-write_timing_model -library_name orris_ce_$corner $out_dir/orris_ce.$corner.lib
 
 # ---------------------------------------------------------------- views common to all corners
 # Taps and fill have no timing view, so the timing netlist leaves them out;
