@@ -175,8 +175,13 @@ clean-layout:
 -include scripts/checks.mk
 
 # ---------------------------------------------------------------- hand-off views
-# GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of the final
-# layout, each corner's timing view written in a session of its own
+# GDS, LEF, netlist, and Liberty, SPEF and SDC of each corner and mode, all
+# from one layout database (the ECO stage's unless HANDOFF_FLOW and
+# HANDOFF_STAGE name another), each corner's timing view written in a
+# session of its own
+HANDOFF_FLOW      ?= $(FLOW_BUILD)
+HANDOFF_STAGE     ?= 10_eco
+HANDOFF_DB        := $(HANDOFF_FLOW)/$(HANDOFF_STAGE)
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES     := func shift
@@ -187,6 +192,7 @@ HANDOFF_LIMITS    := signoff/orris_ce.limits.toml
 # netlist. The view's tables are sampled at a few slews and loads, and the
 # interpolation at the ports' 10 fF reached 10 ps at the slow corner.
 HANDOFF_TOLERANCE ?= 0.020
+HANDOFF_SRAM_LIBS := $(foreach m,$(SRAM_MASTERS),$(HANDOFF_FLOW)/views/$(m)_TT_1p8V_25C.lib)
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
 PYTHON_EXE        ?= python3
 STA               ?= sta
@@ -194,6 +200,7 @@ STA               ?= sta
 HANDOFF_VIEWS := $(HANDOFF_DIR)/orris_ce.gds $(HANDOFF_DIR)/orris_ce.lef \
                  $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_DIR)/orris_ce.pg.v \
                  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orris_ce.$(c).lib \
+                     $(HANDOFF_DIR)/orris_ce.shift.$(c).lib \
                      $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/orris_ce.$(m).$(c).sdc)) \
                  $(HANDOFF_DIR)/dont_use.txt $(HANDOFF_DIR)/dont_use.count \
                  $(HANDOFF_DIR)/cell_list.log $(HANDOFF_DIR)/cell_list.tcl \
@@ -206,21 +213,26 @@ handoff: handoff-views
 handoff-views: $(HANDOFF_VIEWS)
 
 # The func session of a corner writes its Liberty view, SPEF and func SDC,
-# and the shift session reads that SPEF again for the shift SDC. The typical
-# session also writes the netlists and the abstract.
-$(HANDOFF_DIR)/orris_ce.%.lib: $(FLOW_BUILD)/10_eco.odb $(HANDOFF_SCRIPTS) $(SDC_FILE)
+# and the shift session reads that SPEF again for the shift view and SDC.
+# The typical session also writes the netlists and the abstract. Make takes
+# the rule with the shorter stem, so orris_ce.shift.CORNER.lib falls to the
+# shift rule.
+HANDOFF_SESSION = FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_STAGE=$(HANDOFF_STAGE) SDC_FILE=$(SDC_FILE) \
+                  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) \
+                  $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(1).$(2).log 2>&1
+
+$(HANDOFF_DIR)/orris_ce.%.lib: $(HANDOFF_DB).odb $(HANDOFF_SCRIPTS) $(SDC_FILE)
 	@mkdir -p $(HANDOFF_DIR)
-	FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(SDC_FILE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
-	HANDOFF_MODE=func $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.func.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/$*.func.log; rm -f $@; exit 1; }
+	$(call HANDOFF_SESSION,$*,func) || { tail -n 20 $(HANDOFF_DIR)/$*.func.log; rm -f $@; exit 1; }
 
 $(HANDOFF_DIR)/orris_ce.func.%.sdc: $(HANDOFF_DIR)/orris_ce.%.lib
 	@test -s $@ || { echo "the func session of $* wrote no $@"; exit 1; }
 
-$(HANDOFF_DIR)/orris_ce.shift.%.sdc: $(HANDOFF_DIR)/orris_ce.%.lib
-	FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(SDC_FILE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
-	HANDOFF_MODE=shift $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.shift.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/$*.shift.log; rm -f $@; exit 1; }
+$(HANDOFF_DIR)/orris_ce.shift.%.lib: $(HANDOFF_DIR)/orris_ce.%.lib
+	$(call HANDOFF_SESSION,$*,shift) || { tail -n 20 $(HANDOFF_DIR)/$*.shift.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/orris_ce.shift.%.sdc: $(HANDOFF_DIR)/orris_ce.shift.%.lib
+	@test -s $@ || { echo "the shift session of $* wrote no $@"; exit 1; }
 
 $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_DIR)/orris_ce.pg.v $(HANDOFF_DIR)/orris_ce.abstract.lef: \
         $(HANDOFF_DIR)/orris_ce.tt_025C_1v80.lib
@@ -229,7 +241,7 @@ $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_DIR)/orris_ce.pg.v $(HANDOFF_DIR)/orris_ce.a
 $(HANDOFF_DIR)/orris_ce.lef: $(HANDOFF_DIR)/orris_ce.abstract.lef scripts/handoff/finish_lef.tcl
 	$(TCLSH) scripts/handoff/finish_lef.tcl $< $@
 
-$(HANDOFF_DIR)/orris_ce.gds: $(FLOW_BUILD)/10_eco.gds
+$(HANDOFF_DIR)/orris_ce.gds: $(HANDOFF_DB).gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -253,15 +265,15 @@ $(HANDOFF_DIR)/cell_list.tcl: scripts/cell_list.tcl
 HANDOFF_ACTIVITY ?= $(dir $(HANDOFF_REPORT))activity/activity.tcl
 HANDOFF_POWER    := $(if $(wildcard $(HANDOFF_ACTIVITY)),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orris_ce.$(c).power.log))
 
-$(HANDOFF_DIR)/orris_ce.power.txt: scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(FLOW_BUILD)/10_eco.def \
+$(HANDOFF_DIR)/orris_ce.power.txt: scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(HANDOFF_DB).def \
         $(HANDOFF_POWER) FORCE
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON_EXE) scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(FLOW_BUILD)/10_eco.def $(HANDOFF_REPORT) $@ \
+	$(PYTHON_EXE) scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(HANDOFF_DB).def $(HANDOFF_REPORT) $@ \
 	    $(HANDOFF_POWER)
 
 $(HANDOFF_DIR)/orris_ce.%.power.log: $(HANDOFF_DIR)/orris_ce.%.lib $(HANDOFF_DIR)/orris_ce.func.%.sdc \
         $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_ACTIVITY) scripts/handoff/corner_power.tcl
-	LIBERTY_FILES="$(CELL_DIR)/lib/sky130_fd_sc_hd__$*.lib $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)" \
+	LIBERTY_FILES="$(CELL_DIR)/lib/sky130_fd_sc_hd__$*.lib $(HANDOFF_SRAM_LIBS)" \
 	NETLIST=$(HANDOFF_DIR)/orris_ce.v SPEF_FILE=$(HANDOFF_DIR)/orris_ce.$*.spef \
 	SDC_FILE=$(HANDOFF_DIR)/orris_ce.func.$*.sdc ACTIVITY_FILE=$(HANDOFF_ACTIVITY) \
 	    timeout 1800 $(STA) -no_splash -exit scripts/handoff/corner_power.tcl > $@.new 2>&1 \
@@ -274,9 +286,8 @@ HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_SESSION_TIMEOUT ?= 1200
 
 handoff-check:
-	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(HANDOFF_LEF) DEF_FILE=$(FLOW_BUILD)/10_eco.def PROJECT_SDC=$(SDC_FILE) \
-	CORNERS="$(HANDOFF_CHECK_CORNERS)" CELL_LIB_DIR=$(CELL_DIR)/lib \
-	SRAM_LIBS="$(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)" \
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(HANDOFF_LEF) DEF_FILE=$(HANDOFF_DB).def PROJECT_SDC=$(SDC_FILE) \
+	CORNERS="$(HANDOFF_CHECK_CORNERS)" CELL_LIB_DIR=$(CELL_DIR)/lib SRAM_LIBS="$(HANDOFF_SRAM_LIBS)" \
 	STA=$(STA) PYTHON_EXE=$(PYTHON_EXE) TOLERANCE=$(HANDOFF_TOLERANCE) \
 	CHECK_OUT=$(HANDOFF_CHECK_DIR) SESSION_TIMEOUT=$(HANDOFF_SESSION_TIMEOUT) \
 	    $(SHELL) scripts/handoff/check_handoff.sh 2>&1 | tee $(HANDOFF_CHECK_DIR).log; \
