@@ -293,23 +293,42 @@ handoff-check:
 	    $(SHELL) scripts/handoff/check_handoff.sh 2>&1 | tee $(HANDOFF_CHECK_DIR).log; \
 	    exit $${PIPESTATUS[0]}
 
-# The check on the LEF with the faults of tests/cases/handoff/bad_pins.sed
-# must fail on the views and the GDS, and on nothing else
+# The check must fail on three faulty hand-offs as stated, and on nothing
+# else: the LEF with the faults of tests/cases/handoff/bad_pins.sed, the func
+# view in the place of the typical shift view, and no typical shift view
 HANDOFF_CASES    := tests/cases/handoff
 HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
+SELFTEST_CHECK    = $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_CORNERS=tt_025C_1v80 \
+                    HANDOFF_DIR=$(1) HANDOFF_LEF=$(2) HANDOFF_CHECK_DIR=$(HANDOFF_SELFTEST)/$(3).check \
+                    > $(HANDOFF_SELFTEST)/$(3).out 2>&1; status=$$?; cat $(HANDOFF_SELFTEST)/$(3).out; \
+                    test $$status -ne 0
+SELFTEST_VIEW    := orris_ce.shift.tt_025C_1v80.lib
 
 handoff-selftest: handoff-views
-	@mkdir -p $(HANDOFF_SELFTEST)
+	@rm -rf $(HANDOFF_SELFTEST)
+	@mkdir -p $(HANDOFF_SELFTEST)/swapped $(HANDOFF_SELFTEST)/missing
 	sed -f $(HANDOFF_CASES)/bad_pins.sed $(HANDOFF_DIR)/orris_ce.lef > $(HANDOFF_SELFTEST)/bad_pins.lef
-	@$(MAKE) --no-print-directory handoff-check HANDOFF_LEF=$(HANDOFF_SELFTEST)/bad_pins.lef \
-	    HANDOFF_CHECK_DIR=$(HANDOFF_SELFTEST)/check HANDOFF_CHECK_CORNERS=tt_025C_1v80 \
-	    > $(HANDOFF_SELFTEST)/check.out 2>&1; status=$$?; cat $(HANDOFF_SELFTEST)/check.out; \
-	if [ $$status -ne 0 ] && grep -q '^handoff FAIL 2 of 5 items: views gds$$' $(HANDOFF_SELFTEST)/check.out \
-	        && grep -q '^FAIL pins .*smp_valid on met2 at north edge' $(HANDOFF_SELFTEST)/check.out \
-	        && grep -q '^FAIL netlist .*eq_data' $(HANDOFF_SELFTEST)/check.out \
-	        && grep -q '^FAIL gds/pins .*smp_valid' $(HANDOFF_SELFTEST)/check.out; then \
-	    echo "handoff selftest PASS: the check fails on the faults of $(HANDOFF_CASES)/bad_pins.sed"; \
-	else echo "handoff selftest FAIL: the check did not fail as expected"; exit 1; fi
+	@if $(call SELFTEST_CHECK,$(HANDOFF_DIR),$(HANDOFF_SELFTEST)/bad_pins.lef,bad_pins) \
+	        && grep -q '^handoff FAIL 2 of 6 items: views gds$$' $(HANDOFF_SELFTEST)/bad_pins.out \
+	        && grep -q '^FAIL pins .*smp_valid on met2 at north edge' $(HANDOFF_SELFTEST)/bad_pins.out \
+	        && grep -q '^FAIL netlist .*eq_data' $(HANDOFF_SELFTEST)/bad_pins.out \
+	        && grep -q '^FAIL gds/pins .*smp_valid' $(HANDOFF_SELFTEST)/bad_pins.out; then \
+	    echo "handoff selftest: the check fails on the faults of $(HANDOFF_CASES)/bad_pins.sed"; \
+	else echo "handoff selftest FAIL: the check did not fail as expected on bad_pins.sed"; exit 1; fi
+	ln -s $(abspath $(HANDOFF_DIR))/orris_ce.* $(HANDOFF_SELFTEST)/swapped/
+	ln -sf $(abspath $(HANDOFF_DIR))/orris_ce.tt_025C_1v80.lib $(HANDOFF_SELFTEST)/swapped/$(SELFTEST_VIEW)
+	@if $(call SELFTEST_CHECK,$(HANDOFF_SELFTEST)/swapped,$(HANDOFF_DIR)/orris_ce.lef,swapped) \
+	        && grep -q '^handoff FAIL 1 of 6 items: timing_shift_tt_025C_1v80$$' $(HANDOFF_SELFTEST)/swapped.out \
+	        && grep -q '^FAIL timing/shift/tt_025C_1v80 ' $(HANDOFF_SELFTEST)/swapped.out; then \
+	    echo "handoff selftest: the check fails on the func view given as the shift view"; \
+	else echo "handoff selftest FAIL: the check did not fail as expected on the swapped view"; exit 1; fi
+	ln -s $(abspath $(HANDOFF_DIR))/orris_ce.* $(HANDOFF_SELFTEST)/missing/
+	rm $(HANDOFF_SELFTEST)/missing/$(SELFTEST_VIEW)
+	@if $(call SELFTEST_CHECK,$(HANDOFF_SELFTEST)/missing,$(HANDOFF_DIR)/orris_ce.lef,missing) \
+	        && grep -q '^handoff FAIL missing views: .*/$(SELFTEST_VIEW)$$' $(HANDOFF_SELFTEST)/missing.out; then \
+	    echo "handoff selftest: the check fails without the shift view"; \
+	else echo "handoff selftest FAIL: the check did not fail as expected without the shift view"; exit 1; fi
+	@echo "handoff selftest PASS: the check fails on each faulty hand-off as expected"
 
 # ---------------------------------------------------------------- sign-off
 # Every result from a clean checkout to GDS, ECO included, then the sign-off

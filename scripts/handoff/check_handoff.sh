@@ -53,7 +53,8 @@ for file in "$HANDOFF_LEF" "$netlist" "$pg_netlist" "$gds" "$DEF_FILE" $SRAM_LIB
     [ -s "$file" ] || missing="$missing $file"
 done
 for corner in $CORNERS; do
-    for file in "$HANDOFF_DIR/orris_ce.$corner.lib" "$HANDOFF_DIR/orris_ce.$corner.spef" \
+    for file in "$HANDOFF_DIR/orris_ce.$corner.lib" "$HANDOFF_DIR/orris_ce.shift.$corner.lib" \
+                "$HANDOFF_DIR/orris_ce.$corner.spef" \
                 "$HANDOFF_DIR/orris_ce.func.$corner.sdc" "$HANDOFF_DIR/orris_ce.shift.$corner.sdc" \
                 "$CELL_LIB_DIR/sky130_fd_sc_hd__$corner.lib"; do
         [ -s "$file" ] || missing="$missing $file"
@@ -65,14 +66,15 @@ if [ -n "$missing" ]; then
 fi
 
 # ---------------------------------------------------------------- views, outline, pins
-libraries=$(for corner in $CORNERS; do echo "$HANDOFF_DIR/orris_ce.$corner.lib"; done)
+libraries=$(for corner in $CORNERS; do echo "$HANDOFF_DIR/orris_ce.$corner.lib $HANDOFF_DIR/orris_ce.shift.$corner.lib"; done)
 item views tclsh "$here/check_views.tcl" "$HANDOFF_LEF" "$netlist" "$pg_netlist" "$DEF_FILE" $libraries
 item gds "$PYTHON_EXE" "$here/check_gds.py" "$gds" "$HANDOFF_LEF" orris_ce
 
 # ---------------------------------------------------------------- timing
-# At each corner the routed netlist with its SPEF against a wrapper of the
-# Liberty view, both under the standalone func SDC, and the netlist under
-# each mode's standalone SDC against the netlist under the project's own
+# At each corner and mode the routed netlist with its SPEF against a wrapper
+# of the mode's Liberty view, both under the mode's standalone SDC, and the
+# netlist under each standalone SDC against the netlist under the project's
+# own
 wrapper=$CHECK_OUT/orris_ce_wrapper.v
 if ! tclsh "$here/make_wrapper.tcl" "$netlist" orris_ce "$wrapper" > "$CHECK_OUT/wrapper.log" 2>&1; then
     echo "handoff FAIL no wrapper: $(tail -n 1 "$CHECK_OUT/wrapper.log")"
@@ -93,6 +95,11 @@ for corner in $CORNERS; do
     sdc=$HANDOFF_DIR/orris_ce.func.$corner.sdc
     shift_sdc=$HANDOFF_DIR/orris_ce.shift.$corner.sdc
     bounded=$(sed -n 's/^set_max_delay -ignore_clock_latency -from \[get_ports {\([^}]*\)}\].*/\1/p' "$sdc" | tr '\n' ' ')
+    # The clock multiplexers pass core_clk alone in shift, so the other func
+    # clock inputs reach no timed pin there
+    func_clocks=$(sed -n 's/^create_clock .*\[get_ports {\([^}]*\)}\]$/\1/p' "$sdc")
+    shift_clocks=$(sed -n 's/^create_clock .*\[get_ports {\([^}]*\)}\]$/\1/p' "$shift_sdc")
+    deselected=$(for port in $func_clocks; do echo " $shift_clocks " | grep -q " $port " || echo "$port"; done | tr '\n' ' ')
     cells="$CELL_LIB_DIR/sky130_fd_sc_hd__$corner.lib"
     spef=$HANDOFF_DIR/orris_ce.$corner.spef
     prefix=$CHECK_OUT/$corner
@@ -106,8 +113,12 @@ for corner in $CORNERS; do
     wait $project || status=1
     session "$prefix.shift" "$cells $SRAM_LIBS" "$netlist" orris_ce "$spef" "$shift_sdc" &
     block=$!
-    session "$prefix.project_shift" "$cells $SRAM_LIBS" "$netlist" orris_ce "$spef" "$PROJECT_SDC" shift || status=1
+    session "$prefix.project_shift" "$cells $SRAM_LIBS" "$netlist" orris_ce "$spef" "$PROJECT_SDC" shift &
+    project=$!
+    session "$prefix.shift_view" "$cells $HANDOFF_DIR/orris_ce.shift.$corner.lib" "$wrapper" orris_ce_wrapper "" \
+        "$shift_sdc" || status=1
     wait $block || status=1
+    wait $project || status=1
     if [ $status -ne 0 ]; then
         items=$((items + 1))
         faults=$((faults + 1))
@@ -117,13 +128,16 @@ for corner in $CORNERS; do
     fi
     item "sdc_func_$corner" tclsh "$here/compare_sdc.tcl" "func/$corner" "$TOLERANCE" "$prefix.project" "$prefix.block"
     item "sdc_shift_$corner" tclsh "$here/compare_sdc.tcl" "shift/$corner" "$TOLERANCE" "$prefix.project_shift" "$prefix.shift"
-    item "timing_$corner" tclsh "$here/compare_ports.tcl" "$corner" "$TOLERANCE" "$bounded" \
+    item "timing_$corner" tclsh "$here/compare_ports.tcl" "$corner" "$TOLERANCE" "$bounded" "" \
         "$prefix.block" "$prefix.view"
+    # Shift mode bounds no port by a maximum delay, so no port is waived
+    item "timing_shift_$corner" tclsh "$here/compare_ports.tcl" "shift/$corner" "$TOLERANCE" "" "$deselected" \
+        "$prefix.shift" "$prefix.shift_view"
 done
 
 # ---------------------------------------------------------------- verdict
 if [ $faults -eq 0 ]; then
-    echo "handoff PASS $items items: views, outline, pins, GDS, standalone SDC and port timing at $(echo $CORNERS | wc -w) corners within $TOLERANCE ns, with the waived ports named in the timing lines"
+    echo "handoff PASS $items items: views, outline, pins, GDS, standalone SDC and port timing of both modes at $(echo $CORNERS | wc -w) corners within $TOLERANCE ns, with the waived ports named in the timing lines"
     exit 0
 fi
 echo "handoff FAIL $faults of $items items:$failed"

@@ -70,12 +70,13 @@ compare netlist $lef_ports $netlist_ports
 set supplies {VDD {inout 0} VSS {inout 0}}
 compare pg-netlist [dict merge $lef_ports $supplies] $pg_ports
 
+# Named orris_ce.CORNER.lib (func) or orris_ce.MODE.CORNER.lib
 foreach library $libraries {
-    set corner [lindex [split [file tail $library] .] 1]
+    set view [join [lrange [split [file rootname [file tail $library]] .] 1 end] /]
     if {[catch {liberty_ports $library $design} liberty]} {
-        item FAIL liberty/$corner $liberty
+        item FAIL liberty/$view $liberty
     } else {
-        compare liberty/$corner $lef_ports $liberty
+        compare liberty/$view $lef_ports $liberty
     }
 }
 

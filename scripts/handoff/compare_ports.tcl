@@ -3,9 +3,9 @@
 # compare_ports.tcl  Port slacks of the Liberty view against the layout
 # ============================================================================
 
-# Usage: tclsh compare_ports.tcl CORNER TOLERANCE BOUNDED BLOCK MODEL
-# The tables come from port_timing.tcl. Prints one line for the corner and
-# exits 1 on any mismatch.
+# Usage: tclsh compare_ports.tcl LABEL TOLERANCE BOUNDED DESELECTED BLOCK MODEL
+# LABEL names the corner, or MODE/CORNER. The tables come from
+# port_timing.tcl. Prints one line and exits 1 on any mismatch.
 
 # BOUNDED lists the ports whose only bound is a maximum delay that ignores
 # clock latency (the resets, and the scan inputs in func). A Liberty view
@@ -13,11 +13,15 @@
 # ports are waived from the tolerance: they must be bounded in both, and
 # the view's optimism is reported.
 
-if {[llength $argv] != 5} {
-    puts stderr "usage: compare_ports.tcl CORNER TOLERANCE BOUNDED BLOCK MODEL"
+# DESELECTED lists clock inputs that the mode's clock multiplexers leave
+# unused (smp_clk and reg_clk in shift). They must have no timed path in
+# either table, and are named in the line.
+
+if {[llength $argv] != 6} {
+    puts stderr "usage: compare_ports.tcl LABEL TOLERANCE BOUNDED DESELECTED BLOCK MODEL"
     exit 2
 }
-lassign $argv corner tolerance bounded block_file model_file
+lassign $argv corner tolerance bounded deselected block_file model_file
 
 proc read_table {path} {
     if {![file readable $path]} {
@@ -51,6 +55,7 @@ set worst {setup {0 -} hold {0 -}}
 set optimism {0 -}
 set compared 0
 set unloaded {}
+set unused {}
 set bounded_count 0
 dict for {port entry} $block {
     regsub {\[\d+\]$} $port "" base
@@ -88,6 +93,14 @@ dict for {port entry} $block {
         lappend unloaded $port
         continue
     }
+    if {$port in $deselected} {
+        if {$setup ne "none" || $other_setup ne "none"} {
+            lappend faults "$port is deselected but has $setup in the layout, $other_setup in the view"
+        } else {
+            lappend unused $port
+        }
+        continue
+    }
     if {$setup in {none unloaded} || $other_setup in {none unloaded}} {
         lappend faults "$port unconstrained"
         continue
@@ -119,9 +132,17 @@ dict for {port entry} $block {
 
 lassign [dict get $worst setup] -> setup_port setup_difference
 lassign [dict get $worst hold] -> hold_port hold_difference
-set summary [format "%d ports timed, worst difference setup %+.4f ns (%s), hold %+.4f ns (%s), tolerance %.3f ns; %d ports drive nothing; %d ports waived, bounded by a delay that ignores clock latency, where the view is up to %.3f ns optimistic (%s)" \
-    $compared $setup_difference $setup_port $hold_difference $hold_port $tolerance \
-    [llength $unloaded] $bounded_count [lindex $optimism 0] [lindex $optimism 1]]
+set summary [format "%d ports timed, worst difference setup %+.4f ns (%s), hold %+.4f ns (%s), tolerance %.3f ns; %d ports drive nothing" \
+    $compared $setup_difference $setup_port $hold_difference $hold_port $tolerance [llength $unloaded]]
+if {[llength $deselected] > 0} {
+    append summary [format "; %d clock inputs deselected, untimed in both (%s)" [llength $unused] [join $unused { }]]
+}
+if {$bounded_count > 0 || [llength $bounded] > 0} {
+    append summary [format "; %d ports waived, bounded by a delay that ignores clock latency, where the view is up to %.3f ns optimistic (%s)" \
+        $bounded_count [lindex $optimism 0] [lindex $optimism 1]]
+} else {
+    append summary "; no port waived"
+}
 if {$compared == 0} {
     lappend faults "no port was timed"
 }
