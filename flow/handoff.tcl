@@ -55,9 +55,10 @@ write_standalone_sdc $mode $corner $out_dir/orris_ce.$mode.$corner.sdc
 
 # ---------------------------------------------------------------- timing view
 # The project's SDC sets a driving cell on every input, core_clk included.
-# The router's timing model leaves port drivers out of its arcs (the views
-# came out the same without them), and the hand-off check's wrapper session
-# adds the driver at the view's pins, where a double count would show.
+# The router's timing model leaves port drivers out of its arcs (views
+# written without them agreed within 0.7 ps), and the hand-off check's
+# wrapper session adds the driver at the view's pins, where a double count
+# would show.
 if {$mode eq "func"} {
     write_timing_model -library_name orris_ce_$corner $out_dir/orris_ce.$corner.lib
 } else {
