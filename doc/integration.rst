@@ -18,9 +18,11 @@ the README states.
 =======
 
 ``make handoff`` writes the views into ``build/handoff/`` and then runs the
-hand-off check of section 8. Each corner's timing view, parasitics and
-constraints are written in a session of their own, so that no view carries
-another corner's delays. The views and the tools that read them are listed
+hand-off check of section 8. Each corner's timing views, parasitics and
+constraints are written in sessions of their own, so that no view carries
+another corner's delays. The func session of a corner writes the func view,
+the SPEF and the func SDC, and the shift session reads that SPEF again for
+the shift view and SDC. The views and the tools that read them are listed
 below (CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95).
 
 =============================  ==========================================  ===========================
@@ -35,7 +37,11 @@ File                           Content                                     Read 
                                fill left out
 ``orris_ce.pg.v``              Routed netlist with VDD and VSS on every    LVS at the next level
                                instance, taps and fill included
-``orris_ce.CORNER.lib``        Timing view (func mode), from extracted     Timing, synthesis of the top
+``orris_ce.CORNER.lib``        Timing view, func mode, library             Timing, synthesis of the top
+                               ``orris_ce_CORNER``, from extracted
+                               parasitics
+``orris_ce.shift.CORNER.lib``  Timing view, scan shift, library            Timing of the top in shift
+                               ``orris_ce_shift_CORNER``, from the same
                                parasitics
 ``orris_ce.CORNER.spef``       Parasitics, max RC at ss, nominal at tt,    Flat timing with the netlist
                                min RC at ff
@@ -49,6 +55,13 @@ File                           Content                                     Read 
                                IR drop, power at each corner
 =============================  ==========================================  ===========================
 
+Both timing views hold the cell ``orris_ce``. They are written with the
+project's SDC of their mode loaded, which gives every input a
+``sky130_fd_sc_hd__buf_4`` driver, ``core_clk`` included. The views contain
+no driver delay. Views written without the drivers were identical in shift
+and within 0.7 ps in func at every corner, against the driver's 0.1 ns on
+``core_clk`` at the typical corner.
+
 The standalone SDC files name no helper script and no variable of the
 flow. Each port delay is the specification's budget plus the clock latency
 that the layout has at that corner, given in a comment above the delays, so
@@ -56,6 +69,12 @@ that a file differs from corner to corner only in these numbers. The
 exceptions carry their reasons as comments. Those that name the block's own
 registers or pins are guarded, so that the same file serves the routed
 netlist and the Liberty view.
+
+The views of another layout database of the block are made by naming it,
+for example ``make handoff HANDOFF_FLOW=build/other/flow HANDOFF_STAGE=11_x
+HANDOFF_DIR=build/other/handoff HANDOFF_REPORT=build/other/report.json``.
+The flow folder must hold ``STAGE.odb``, ``STAGE.def``, ``STAGE.gds`` and
+the run-time views in ``views/``.
 
 3 Outline and pins
 ==================
@@ -180,7 +199,8 @@ shift
 ==============  ===========  ========================  ===========================================
 
 The latencies are those of run S3's sign-off, from the clock pin to the
-mean arrival at the flip-flops. The Liberty view contains them in its arcs.
+mean arrival at the flip-flops. Each Liberty view contains its mode's
+latency in its arcs.
 A top level that balances its own flip-flops against the block's should
 place them at these latencies.
 
@@ -238,6 +258,43 @@ arcs for them.
 Run S3 met every budget. Its sign-off slack was +0.727 ns setup (func, ss)
 and +0.112 ns hold (ff) over the block, and +22.25 ns setup in shift.
 
+7.1 Scan shift
+--------------
+
+The shift view is written with ``scan_mode`` held at 1 and ``scan_en``
+free, as in the shift SDC, so that both shift and capture paths are timed
+against ``core_clk`` at 20 MHz. Every input has a setup and hold arc to
+``core_clk`` and every output a clock-to-output arc, and no port is bounded
+by a maximum delay. The top level must constrain the following itself in
+shift mode.
+
+==================  ========================================================
+Item                What the top level must do
+==================  ========================================================
+Scan clock          Define the 20 MHz clock at its own source and propagate
+                    it to ``core_clk``. The view contains the block's
+                    internal latency (section 5) in its arcs, and the top's
+                    latency to the pin adds to it. Hold on chain links
+                    between top flip-flops and the block must be checked
+                    with the view at the fast corner.
+``scan_mode``       Hold it high through shift and capture, by case
+                    analysis. The view has no arc on it and is valid only
+                    with it high.
+``scan_en``         Either time it as a data input against the view's
+                    setup and hold arcs, or hold it static and set case
+                    analysis, in which case capture paths go untimed.
+Resets              The synchronizers are bypassed, so the three resets are
+                    timed as synchronous inputs of ``core_clk`` with setup
+                    and hold arcs. The tester holds them high (section 9),
+                    and the top may instead set them to 1 by case analysis.
+``smp_clk``,        Need no clock in shift. The clock multiplexers pass
+``reg_clk``         ``core_clk``, and the view has no arc on either.
+Port budgets        The shift SDC assumes 10.0 ns of input and output delay
+                    at every port against the mean clock arrival, a
+                    ``buf_4`` driver and 10 fF. A top that leaves less must
+                    time the block from the view, not from these numbers.
+==================  ========================================================
+
 8 Hand-off check
 ================
 
@@ -272,9 +329,14 @@ listed below.
        20 ps. No port is left unconstrained. Ports that drive nothing are
        named, and the eleven ports of section 7 are waived from the tolerance
        but must be bounded in both.
+   * - ``timing/shift/CORNER``
+     - The same comparison for the shift view, both timed with the standalone
+       shift SDC. No port is waived. ``smp_clk`` and ``reg_clk``, which the
+       clock multiplexers leave unused in shift, must have no timed path in
+       either and are named.
 
-The results of the timing items on the layout of run S3 are listed below.
-The differences are the view's slack minus the netlist's.
+The results of the func timing items on the layout of run S3 are listed
+below. The differences are the view's slack minus the netlist's.
 
 =============  ============  =================================  ===============================
 Corner         Ports timed   Worst setup difference             Worst hold difference
@@ -283,6 +345,20 @@ ss_100C_1v60   127           −10.3 ps (``scan_out[4]``)         +3.9 ps (``reg
 tt_025C_1v80   127           −3.3 ps (``scan_out[3]``)          −4.1 ps (``scan_out[3]``)
 ff_n40C_1v95   127           −2.1 ps (``eq_data[15]``)          −1.3 ps (``scan_out[2]``)
 =============  ============  =================================  ===============================
+
+The shift items were first run on the release layout, whose final DEF is
+that of run S3. Their results are listed below.
+
+=============  ============  =================================  ===============================
+Corner         Ports timed   Worst setup difference             Worst hold difference
+=============  ============  =================================  ===============================
+ss_100C_1v60   139           −10.3 ps (``scan_out[4]``)         +5.1 ps (``reg_rdata[6]``)
+tt_025C_1v80   139           −3.3 ps (``scan_out[3]``)          −4.1 ps (``scan_out[3]``)
+ff_n40C_1v95   139           −2.1 ps (``eq_data[15]``)          −1.3 ps (``scan_out[2]``)
+=============  ============  =================================  ===============================
+
+The worst setup differences are those of func at the same outputs, because
+the clock-to-output arcs follow the same clock path in both modes.
 
 Under the standalone SDC the inputs agreed with the project's SDC within
 2.8 ps (ss), 1.1 ps (tt) and 0.2 ps (ff) in func, and within 1.0, 0.5 and
@@ -293,15 +369,23 @@ the clock path that this register shares with the launching one, which a
 number at the port cannot be. The standalone files are therefore
 pessimistic at the outputs by up to these amounts.
 
-The 159 signal ports are the 127 timed, the three clocks, ``scan_mode`` and
-``scan_en`` under case analysis, the 16 reserved ``reg_wdata`` bits and the
-eleven waived ports. The first run of the check, at a tolerance of 10 ps,
+In func the 159 signal ports are the 127 timed, the three clocks,
+``scan_mode`` and ``scan_en`` under case analysis, the 16 reserved
+``reg_wdata`` bits and the eleven waived ports. In shift they are the 139
+timed, ``core_clk``, ``scan_mode``, the 16 reserved bits and the two unused
+clocks. The first run of the check, at a tolerance of 10 ps,
 failed at the slow corner on ``scan_out[4]``, where the view is 10.3 ps
 pessimistic; the tolerance was then set to 20 ps. The verdict on run S3 was
-``handoff PASS 11 items``. ``make handoff-selftest`` puts three pin faults
-into the LEF (``tests/cases/handoff/bad_pins.sed``), and the check then
-fails on the views and the GDS and passes the rest
-(``handoff FAIL 2 of 5 items: views gds``).
+``handoff PASS 11 items``, before the shift views existed, and on the
+release layout with them ``handoff PASS 14 items``.
+
+``make handoff-selftest`` runs the check at the typical corner on three
+faulty hand-offs, which the check must fail as stated. With three pin
+faults in the LEF the check fails on the views and the GDS and passes the
+rest (``handoff FAIL 2 of 6 items: views gds``). With the func view in the
+place of the shift view it fails on the shift timing item alone
+(``handoff FAIL 1 of 6 items: timing_shift_tt_025C_1v80``), and without a
+shift view it stops at the inputs (``handoff FAIL missing views``).
 
 9 Test
 ======
@@ -331,9 +415,5 @@ The following were not run, so the hand-off gives no result for them.
 - LVS of the block inside a top level. The block's own LVS passed in the
   sign-off of run S3.
 - Any SRAM corner other than typical, since the kit gives none.
-- A Liberty view of the shift mode. The shift SDC is delivered, but scan
-  shift is timed on the netlist only.
 - Power at the slow and fast corners by the sign-off command. Those figures
   are the project's own computation described in section 4.2.
-- A comparison of Liberty view and netlist in the shift mode, which has no
-  Liberty view.
