@@ -175,8 +175,13 @@ clean-layout:
 -include scripts/checks.mk
 
 # ---------------------------------------------------------------- hand-off views
-# GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of the final
-# layout, each corner's timing view written in a session of its own
+# GDS, LEF, netlist, and Liberty, SPEF and SDC of each corner and mode, all
+# from one layout database (the ECO stage's unless HANDOFF_FLOW and
+# HANDOFF_STAGE name another), each corner's timing view written in a
+# session of its own
+HANDOFF_FLOW      ?= $(FLOW_BUILD)
+HANDOFF_STAGE     ?= 10_eco
+HANDOFF_DB        := $(HANDOFF_FLOW)/$(HANDOFF_STAGE)
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES     := func shift
@@ -187,6 +192,7 @@ HANDOFF_LIMITS    := signoff/orris_ce.limits.toml
 # netlist. The view's tables are sampled at a few slews and loads, and the
 # interpolation at the ports' 10 fF reached 10 ps at the slow corner.
 HANDOFF_TOLERANCE ?= 0.020
+HANDOFF_SRAM_LIBS := $(foreach m,$(SRAM_MASTERS),$(HANDOFF_FLOW)/views/$(m)_TT_1p8V_25C.lib)
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
 PYTHON_EXE        ?= python3
 STA               ?= sta
@@ -194,6 +200,7 @@ STA               ?= sta
 HANDOFF_VIEWS := $(HANDOFF_DIR)/orris_ce.gds $(HANDOFF_DIR)/orris_ce.lef \
                  $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_DIR)/orris_ce.pg.v \
                  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orris_ce.$(c).lib \
+                     $(HANDOFF_DIR)/orris_ce.shift.$(c).lib \
                      $(foreach m,$(HANDOFF_MODES),$(HANDOFF_DIR)/orris_ce.$(m).$(c).sdc)) \
                  $(HANDOFF_DIR)/dont_use.txt $(HANDOFF_DIR)/dont_use.count \
                  $(HANDOFF_DIR)/cell_list.log $(HANDOFF_DIR)/cell_list.tcl \
@@ -206,21 +213,26 @@ handoff: handoff-views
 handoff-views: $(HANDOFF_VIEWS)
 
 # The func session of a corner writes its Liberty view, SPEF and func SDC,
-# and the shift session reads that SPEF again for the shift SDC. The typical
-# session also writes the netlists and the abstract.
-$(HANDOFF_DIR)/orris_ce.%.lib: $(FLOW_BUILD)/10_eco.odb $(HANDOFF_SCRIPTS) $(SDC_FILE)
+# and the shift session reads that SPEF again for the shift view and SDC.
+# The typical session also writes the netlists and the abstract. Make takes
+# the rule with the shorter stem, so orris_ce.shift.CORNER.lib falls to the
+# shift rule.
+HANDOFF_SESSION = FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_STAGE=$(HANDOFF_STAGE) SDC_FILE=$(SDC_FILE) \
+                  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) \
+                  $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(1).$(2).log 2>&1
+
+$(HANDOFF_DIR)/orris_ce.%.lib: $(HANDOFF_DB).odb $(HANDOFF_SCRIPTS) $(SDC_FILE)
 	@mkdir -p $(HANDOFF_DIR)
-	FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(SDC_FILE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
-	HANDOFF_MODE=func $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.func.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/$*.func.log; rm -f $@; exit 1; }
+	$(call HANDOFF_SESSION,$*,func) || { tail -n 20 $(HANDOFF_DIR)/$*.func.log; rm -f $@; exit 1; }
 
 $(HANDOFF_DIR)/orris_ce.func.%.sdc: $(HANDOFF_DIR)/orris_ce.%.lib
 	@test -s $@ || { echo "the func session of $* wrote no $@"; exit 1; }
 
-$(HANDOFF_DIR)/orris_ce.shift.%.sdc: $(HANDOFF_DIR)/orris_ce.%.lib
-	FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(SDC_FILE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
-	HANDOFF_MODE=shift $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$*.shift.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/$*.shift.log; rm -f $@; exit 1; }
+$(HANDOFF_DIR)/orris_ce.shift.%.lib: $(HANDOFF_DIR)/orris_ce.%.lib
+	$(call HANDOFF_SESSION,$*,shift) || { tail -n 20 $(HANDOFF_DIR)/$*.shift.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/orris_ce.shift.%.sdc: $(HANDOFF_DIR)/orris_ce.shift.%.lib
+	@test -s $@ || { echo "the shift session of $* wrote no $@"; exit 1; }
 
 $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_DIR)/orris_ce.pg.v $(HANDOFF_DIR)/orris_ce.abstract.lef: \
         $(HANDOFF_DIR)/orris_ce.tt_025C_1v80.lib
@@ -229,7 +241,7 @@ $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_DIR)/orris_ce.pg.v $(HANDOFF_DIR)/orris_ce.a
 $(HANDOFF_DIR)/orris_ce.lef: $(HANDOFF_DIR)/orris_ce.abstract.lef scripts/handoff/finish_lef.tcl
 	$(TCLSH) scripts/handoff/finish_lef.tcl $< $@
 
-$(HANDOFF_DIR)/orris_ce.gds: $(FLOW_BUILD)/10_eco.gds
+$(HANDOFF_DIR)/orris_ce.gds: $(HANDOFF_DB).gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -253,15 +265,15 @@ $(HANDOFF_DIR)/cell_list.tcl: scripts/cell_list.tcl
 HANDOFF_ACTIVITY ?= $(dir $(HANDOFF_REPORT))activity/activity.tcl
 HANDOFF_POWER    := $(if $(wildcard $(HANDOFF_ACTIVITY)),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orris_ce.$(c).power.log))
 
-$(HANDOFF_DIR)/orris_ce.power.txt: scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(FLOW_BUILD)/10_eco.def \
+$(HANDOFF_DIR)/orris_ce.power.txt: scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(HANDOFF_DB).def \
         $(HANDOFF_POWER) FORCE
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON_EXE) scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(FLOW_BUILD)/10_eco.def $(HANDOFF_REPORT) $@ \
+	$(PYTHON_EXE) scripts/handoff/power_note.py $(HANDOFF_LIMITS) $(HANDOFF_DB).def $(HANDOFF_REPORT) $@ \
 	    $(HANDOFF_POWER)
 
 $(HANDOFF_DIR)/orris_ce.%.power.log: $(HANDOFF_DIR)/orris_ce.%.lib $(HANDOFF_DIR)/orris_ce.func.%.sdc \
         $(HANDOFF_DIR)/orris_ce.v $(HANDOFF_ACTIVITY) scripts/handoff/corner_power.tcl
-	LIBERTY_FILES="$(CELL_DIR)/lib/sky130_fd_sc_hd__$*.lib $(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)" \
+	LIBERTY_FILES="$(CELL_DIR)/lib/sky130_fd_sc_hd__$*.lib $(HANDOFF_SRAM_LIBS)" \
 	NETLIST=$(HANDOFF_DIR)/orris_ce.v SPEF_FILE=$(HANDOFF_DIR)/orris_ce.$*.spef \
 	SDC_FILE=$(HANDOFF_DIR)/orris_ce.func.$*.sdc ACTIVITY_FILE=$(HANDOFF_ACTIVITY) \
 	    timeout 1800 $(STA) -no_splash -exit scripts/handoff/corner_power.tcl > $@.new 2>&1 \
@@ -274,31 +286,49 @@ HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_SESSION_TIMEOUT ?= 1200
 
 handoff-check:
-	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(HANDOFF_LEF) DEF_FILE=$(FLOW_BUILD)/10_eco.def PROJECT_SDC=$(SDC_FILE) \
-	CORNERS="$(HANDOFF_CHECK_CORNERS)" CELL_LIB_DIR=$(CELL_DIR)/lib \
-	SRAM_LIBS="$(foreach m,$(SRAM_MASTERS),$(FLOW_BUILD)/views/$(m)_TT_1p8V_25C.lib)" \
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(HANDOFF_LEF) DEF_FILE=$(HANDOFF_DB).def PROJECT_SDC=$(SDC_FILE) \
+	CORNERS="$(HANDOFF_CHECK_CORNERS)" CELL_LIB_DIR=$(CELL_DIR)/lib SRAM_LIBS="$(HANDOFF_SRAM_LIBS)" \
 	STA=$(STA) PYTHON_EXE=$(PYTHON_EXE) TOLERANCE=$(HANDOFF_TOLERANCE) \
 	CHECK_OUT=$(HANDOFF_CHECK_DIR) SESSION_TIMEOUT=$(HANDOFF_SESSION_TIMEOUT) \
 	    $(SHELL) scripts/handoff/check_handoff.sh 2>&1 | tee $(HANDOFF_CHECK_DIR).log; \
 	    exit $${PIPESTATUS[0]}
 
-# The check on the LEF with the faults of tests/cases/handoff/bad_pins.sed
-# must fail on the views and the GDS, and on nothing else
+# The check must fail on three faulty hand-offs as stated, and on nothing
+# else: the LEF with the faults of tests/cases/handoff/bad_pins.sed, the func
+# view in the place of the typical shift view, and no typical shift view
 HANDOFF_CASES    := tests/cases/handoff
 HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
+SELFTEST_CHECK    = $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_CORNERS=tt_025C_1v80 \
+                    HANDOFF_DIR=$(1) HANDOFF_LEF=$(2) HANDOFF_CHECK_DIR=$(HANDOFF_SELFTEST)/$(3).check \
+                    > $(HANDOFF_SELFTEST)/$(3).out 2>&1; status=$$?; cat $(HANDOFF_SELFTEST)/$(3).out; \
+                    test $$status -ne 0
+SELFTEST_VIEW    := orris_ce.shift.tt_025C_1v80.lib
 
 handoff-selftest: handoff-views
-	@mkdir -p $(HANDOFF_SELFTEST)
+	@rm -rf $(HANDOFF_SELFTEST)
+	@mkdir -p $(HANDOFF_SELFTEST)/swapped $(HANDOFF_SELFTEST)/missing
 	sed -f $(HANDOFF_CASES)/bad_pins.sed $(HANDOFF_DIR)/orris_ce.lef > $(HANDOFF_SELFTEST)/bad_pins.lef
-	@$(MAKE) --no-print-directory handoff-check HANDOFF_LEF=$(HANDOFF_SELFTEST)/bad_pins.lef \
-	    HANDOFF_CHECK_DIR=$(HANDOFF_SELFTEST)/check HANDOFF_CHECK_CORNERS=tt_025C_1v80 \
-	    > $(HANDOFF_SELFTEST)/check.out 2>&1; status=$$?; cat $(HANDOFF_SELFTEST)/check.out; \
-	if [ $$status -ne 0 ] && grep -q '^handoff FAIL 2 of 5 items: views gds$$' $(HANDOFF_SELFTEST)/check.out \
-	        && grep -q '^FAIL pins .*smp_valid on met2 at north edge' $(HANDOFF_SELFTEST)/check.out \
-	        && grep -q '^FAIL netlist .*eq_data' $(HANDOFF_SELFTEST)/check.out \
-	        && grep -q '^FAIL gds/pins .*smp_valid' $(HANDOFF_SELFTEST)/check.out; then \
-	    echo "handoff selftest PASS: the check fails on the faults of $(HANDOFF_CASES)/bad_pins.sed"; \
-	else echo "handoff selftest FAIL: the check did not fail as expected"; exit 1; fi
+	@if $(call SELFTEST_CHECK,$(HANDOFF_DIR),$(HANDOFF_SELFTEST)/bad_pins.lef,bad_pins) \
+	        && grep -q '^handoff FAIL 2 of 6 items: views gds$$' $(HANDOFF_SELFTEST)/bad_pins.out \
+	        && grep -q '^FAIL pins .*smp_valid on met2 at north edge' $(HANDOFF_SELFTEST)/bad_pins.out \
+	        && grep -q '^FAIL netlist .*eq_data' $(HANDOFF_SELFTEST)/bad_pins.out \
+	        && grep -q '^FAIL gds/pins .*smp_valid' $(HANDOFF_SELFTEST)/bad_pins.out; then \
+	    echo "handoff selftest: the check fails on the faults of $(HANDOFF_CASES)/bad_pins.sed"; \
+	else echo "handoff selftest FAIL: the check did not fail as expected on bad_pins.sed"; exit 1; fi
+	ln -s $(abspath $(HANDOFF_DIR))/orris_ce.* $(HANDOFF_SELFTEST)/swapped/
+	ln -sf $(abspath $(HANDOFF_DIR))/orris_ce.tt_025C_1v80.lib $(HANDOFF_SELFTEST)/swapped/$(SELFTEST_VIEW)
+	@if $(call SELFTEST_CHECK,$(HANDOFF_SELFTEST)/swapped,$(HANDOFF_DIR)/orris_ce.lef,swapped) \
+	        && grep -q '^handoff FAIL 1 of 6 items: timing_shift_tt_025C_1v80$$' $(HANDOFF_SELFTEST)/swapped.out \
+	        && grep -q '^FAIL timing/shift/tt_025C_1v80 ' $(HANDOFF_SELFTEST)/swapped.out; then \
+	    echo "handoff selftest: the check fails on the func view given as the shift view"; \
+	else echo "handoff selftest FAIL: the check did not fail as expected on the swapped view"; exit 1; fi
+	ln -s $(abspath $(HANDOFF_DIR))/orris_ce.* $(HANDOFF_SELFTEST)/missing/
+	rm $(HANDOFF_SELFTEST)/missing/$(SELFTEST_VIEW)
+	@if $(call SELFTEST_CHECK,$(HANDOFF_SELFTEST)/missing,$(HANDOFF_DIR)/orris_ce.lef,missing) \
+	        && grep -q '^handoff FAIL missing views: .*/$(SELFTEST_VIEW)$$' $(HANDOFF_SELFTEST)/missing.out; then \
+	    echo "handoff selftest: the check fails without the shift view"; \
+	else echo "handoff selftest FAIL: the check did not fail as expected without the shift view"; exit 1; fi
+	@echo "handoff selftest PASS: the check fails on each faulty hand-off as expected"
 
 # ---------------------------------------------------------------- sign-off
 # Every result from a clean checkout to GDS, ECO included, then the sign-off
