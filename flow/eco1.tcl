@@ -212,40 +212,104 @@ while {[llength $dead_nets] > 0} {
 puts "eco1: [llength $removed] cells left without loads removed"
 
 # ---------------------------------------------------------------- placement
-# A new cell starts at the mean of the layout's cells on its nets, so that
-# it lands in free space near its loads; all other cells stay locked
-foreach inst $added {
+# A new cell starts at the mean position of its loads, taken from the end
+# points backwards, so that it lands in free space near them; all other
+# cells stay locked
+proc load_position {inst placed} {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
             continue
         }
         foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {$neighbour ne $inst && [$neighbour getPlacementStatus] in {PLACED LOCKED FIRM}} {
-                lassign [instance_center $neighbour] x y
+            set load [$other getInst]
+            if {$load eq $inst || ![$other isInputSignal]} {
+                continue
+            }
+            if {[dict exists $placed $load] || [$load getPlacementStatus] in {PLACED LOCKED FIRM}} {
+                lassign [instance_center $load] x y
                 lappend xs $x
                 lappend ys $y
+            } else {
+                return {}
             }
         }
     }
     if {[llength $xs] == 0} {
-        lassign [lindex [dict values $endpoint_places] 0] x y
-    } else {
-        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        return {}
     }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
+set placed [dict create]
+set waiting $added
+while {[llength $waiting] > 0} {
+    set next {}
+    foreach inst $waiting {
+        set position [load_position $inst $placed]
+        if {$position eq {}} {
+            lappend next $inst
+            continue
+        }
+        $inst setLocation {*}$position
+        $inst setPlacementStatus PLACED
+        dict set placed $inst 1
+    }
+    if {[llength $next] == [llength $waiting]} {
+        error "new cells without a placed load: [lmap inst $next {$inst getName}]"
+    }
+    set waiting $next
+}
+
+# ---------------------------------------------------------------- repair of the patch
+# The patch's cells come unbuffered from synthesis, and a cone that spans
+# the register file and the sequencer needs buffers on its long nets. Every
+# cell and every other net of the released layout is held as it is.
+# Placement wires read shorter than routed ones, so the repair keeps a
+# margin.
+set patch_nets [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set patch_nets [$net getName] 1
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $patch_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+estimate_parasitics -placement
+set electrical_margin 50
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set_dont_use $hold_barred
+repair_timing -hold -hold_margin $eco_hold_slack
+reset_dont_use
+set_dont_use [read_dont_use]
+
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[dict exists $before [$inst getName]]} {
+        $inst setDoNotTouch 0
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
 }
 detailed_placement
@@ -253,6 +317,11 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && $inst ni $added} {
+        lappend added $inst
+    }
+}
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -261,25 +330,7 @@ foreach inst $added {
         }
     }
 }
-
-# ---------------------------------------------------------------- timing of the patch
-estimate_parasitics -placement
-report_scene_slacks
-set_dont_use $hold_barred
-repair_timing -hold -hold_margin $eco_hold_slack
-reset_dont_use
-set_dont_use [read_dont_use]
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] && $inst ni $added} {
-        lappend added $inst
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] 1
-            }
-        }
-    }
-}
+puts "eco1: [llength $added] cells after repair"
 
 # ---------------------------------------------------------------- routing
 set rewired 0

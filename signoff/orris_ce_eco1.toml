@@ -111,14 +111,17 @@ reason = " the cells of the LAMBDA clamp's old cones, which the patch leaves wit
 
 # ---------------------------------------------------------------- ECO plan
 # The patch replaces the cones of 18 register inputs: 56 new cells in place
-# of 61 old ones, with no existing cell moved or resized
+# of 61 old ones. The electrical repair of the patch's own nets adds about
+# 70 buffers where a cone spans the register file and the sequencer. No
+# existing cell is moved or resized, and only the nets of the patch and
+# their neighbours on the routing grid are routed again.
 [[goal]]
 figure = "cells_added"
-max    = 60
+max    = 140
 
 [[goal]]
 figure = "cells_removed"
-max    = 70
+max    = 61
 
 [[goal]]
 figure = "cells_moved"
@@ -130,4 +133,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 250
+max    = 500
