@@ -399,7 +399,35 @@ register clock trees are then driven from ``core_clk``, and shift runs at
 chain ends on a flip-flop with a reset, so ``scan_out`` is known after reset
 in func. In func both test inputs must be held low.
 
-10 Estimates
+10 ECO 1: LAMBDA clamp
+======================
+
+ECO 1 is a functional change made on the released routed layout. LAMBDA is
+clamped at 0xFEFF in place of 0xFF00, so that for every value the register
+can hold a steady tap settles to exactly x and a vanished path settles to 0
+(the Orris-CE specification, section 3.10, as patched). The change to the
+sources is ``eco/eco1.patch``, and ``make eco1`` builds the layout in
+``build/eco1/flow/`` from the released database. The differences seen by a
+top level are listed below.
+
+========================================  =====================================
+Item                                      ECO 1 against the released block
+========================================  =====================================
+LAMBDA write above the clamp              stored as 0xFEFF (before, values
+                                          above 0xFF00 as 0xFF00)
+LAMBDA read after writing 0xFF00-0xFFFF   0x0000_FEFF (before, 0x0000_FF00)
+LAMBDA reset value                        0x0000_F000, unchanged
+Pins, outline, LEF pin shapes             unchanged
+Clock tree, register names                unchanged
+Scan chains                               unchanged in order and length
+========================================  =====================================
+
+Software that writes 0xFF00 keeps working, and reads back 0xFEFF. The
+ECO's hand-off views are made by ``make eco1-handoff`` into
+``build/eco1/handoff/``, with the same names and kinds as in section 2, and
+replace the released views at the top level.
+
+11 Estimates
 ============
 
 The SRAMs have a typical-corner Liberty only. Every timing figure on an SRAM
@@ -407,7 +435,7 @@ path therefore uses the typical view with a 10% derate at every corner, and
 is an estimate, and so is the power and IR drop of section 4, which includes
 the SRAMs' typical power and the 5 mW assumption for each.
 
-11 Not run for the hand-off
+12 Not run for the hand-off
 ===========================
 
 The following were not run, so the hand-off gives no result for them.

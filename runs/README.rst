@@ -167,9 +167,53 @@ without taps, fill and decap.
      - 0 (deck)
      - 70,088
      - 10_release
+   * - S5
+     - 7baabef
+     - sign-off of F09, release 1.1
+     - +0.727
+     - 0
+     - +0.112
+     - 0
+     - 0 (deck)
+     - 70,088
+     - 11_release_1_1
+   * - E1
+     - 00c20d8
+     - ECO 1 on F09, no repair
+     - +0.539
+     - 0
+     - +0.104
+     - not run
+     - 0 (router)
+     - 70,083
+     - 12_eco1
+   * - S6
+     - 00c20d8
+     - sign-off of E1, stopped
+     - passed
+     - 0
+     - passed
+     - 0
+     - not run
+     - 70,083
+     - 12_eco1
+   * - E5
+     - 1051d12
+     - ECO 1 on F09, repaired
+     - +0.534
+     - 0
+     - +0.104
+     - not run
+     - 0 (router)
+     - 70,150
+     - 12_eco1
 
 Partial runs P1 to P4 (``--only`` runs of the bench and the mutants) are
-listed in ``07_mutants_and_bench.rst``.
+listed in ``07_mutants_and_bench.rst``, and run M1 (``--only mutants`` at
+patience 30) in ``11_release_1_1.rst``. Runs E1 to E5 are ECO runs on the
+routed layout of F09, judged by the flow's extracted timing; E2 to E4 are
+listed in ``12_eco1.rst``. The flow's slacks of E1 and E5 are those of its
+own extraction, not sign-off's.
 
 The layout picture ``layout.png`` is of run F08, drawn by
-``scripts/draw_layout.tcl``.
+``scripts/draw_layout.tcl``, and ``layout_eco1.png`` is of run E5.

@@ -1,0 +1,122 @@
+===========================
+Run 12: ECO 1, LAMBDA clamp
+===========================
+
+1 Change
+========
+
+At LAMBDA = 0xFF00 a tap that settles from above can stop one LSB high, so
+a vanished path leaves a ghost tap of value 1 at its delay. ECO 1 clamps
+LAMBDA at 0xFEFF, where every tap settles to exactly x. The change, its
+derivation and the ghost-tap test are described in ``eco/README.rst``. The
+ghost test fails on the released RTL, as below, and passes on the patched
+RTL (``make eco1-ghost-released``, ``make eco1-ghost``). This failure of
+the released design is the reason for the change.
+
+.. code-block:: text
+
+   ghost tap: frame 3 tap 40 streams 00010001 (I 1, Q 1) with the path gone since frame 1, expected 0
+   BENCH FAIL (2 errors)
+
+2 Changed logic
+===============
+
+No tool computes a functional patch, so the changed logic was found by
+comparing the released synthesized netlist with the synthesis of the
+patched copy, end point by end point (``scripts/eco/changed_logic.py``).
+Every register input, clock-gate and macro input and output port is an end
+point, and the cones are cut at register, macro and input port outputs,
+whose names both netlists share. Synthesis of the patched copy restructured
+logic far from the change (54,201 cells against 54,405), so most cones
+could not be matched by their structure and were proved instead.
+
+================================================  ==========
+Step                                              End points
+================================================  ==========
+End points in both netlists                       25,572
+Cones built alike, equal                          18,327
+Proved equal by functional reduction of a miter   7,227
+Decided by SAT, each on its own cone              18, all different
+================================================  ==========
+
+The 18 changed end points are the D inputs of ``u_regs.cfg_lambda[8:0]``
+and ``u_sequencer.frame_lambda[8:0]``, as the patch predicts: the clamp
+value changes bits 0 to 8 only. No end point was left undecided. The list
+is complete because every end point of the design was either shown equal
+or decided. The layout's netlist after the ECO was then proved equal to the
+patched RTL as a whole, which would also have caught a missed cone.
+
+3 ECO stage
+===========
+
+The stage (``flow/eco1.tcl``) reads the released routed database and
+connects the 18 register inputs to a copy of their cones from the patched
+synthesis, 56 cells. Cells of the old cones left without a load are removed
+back to registers, macros and ports: 61 cells, among them three hold
+buffers, eight slew buffers and ten repair buffers of the old cones. New
+cells are legalized with every other cell locked, fill is removed and
+placed again, and only the touched nets are routed again from an
+incremental global route.
+
+The first layout (run E1, commit 00c20d8) placed each new cell at the mean of all cells on
+its nets and had no electrical repair. Its sign-off run S6 failed the
+electrical check, and was stopped there:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 19 items passed, 816 s
+     fail slew/func/ss_100C_1v60: 64 pins over; worst
+       u_sequencer.frame_lambda[8]$_DFF_P_/D 6.152 ns (at most 0.5)
+     fail capacitance/func/ss_100C_1v60: 3 pins over; worst eco1_18/Y
+       207.4 fF (at most 48.53)
+
+The cause is the cone of ``frame_lambda``, whose inputs are the LAMBDA
+register and whose loads are in the sequencer: a nor2b_1 of the patched
+synthesis drove the whole distance. The released layout had slew buffers on
+those nets, which the patch had removed with the old cones. Three changes
+were tried, judged by the flow's extracted report at the slow corner.
+
+=====  ==================================================  ======================  =========
+Run    Change                                              Slew misses, worst      Setup
+=====  ==================================================  ======================  =========
+E1     mean of all cells on the nets, no repair            64 at sign-off, 6.15    +0.539
+E2     mean of the loads, electrical repair                15, 0.62 ns             +0.537
+E3     E2 with a 30% margin on every net                   6, 0.53 ns, and 121     −0.109
+                                                           buffers on released
+                                                           nets
+E4     E2 with a 30% margin, released cells and nets held  3, 0.51 ns              +0.535
+E5     E4 with a 50% margin                                none                    +0.534
+=====  ==================================================  ======================  =========
+
+Run E5 (commit 1051d12) is the ECO layout. Its changes are listed below.
+
+==============================  ==============
+Change                          Count
+==============================  ==============
+Cells added                     123 (56 of the patch, 67 buffers)
+Cells removed                   61
+Cells moved or resized          0
+Fill cells removed / added      176 / 142
+Nets whose wires were removed   30
+Stage time                      about 30 s
+==============================  ==============
+
+Hold repair found nothing to do. The router left 0 violations and
+check_antennas 0 violations, and the platform's antenna audit lists no pin.
+The flow's own timing on extracted wires changed as below.
+
+===============================  ===============  ===============
+Scene                            Released         ECO 1 (E5)
+===============================  ===============  ===============
+Setup, func, slow                +0.541 ns        +0.534 ns
+Hold, func, fast                 +0.104 ns        +0.104 ns
+Setup, shift, slow               +22.288 ns       +22.289 ns
+Hold, shift, fast                +0.104 ns        +0.104 ns
+===============================  ===============  ===============
+
+The equivalence checker proved the ECO's layout netlist equal to the
+patched RTL (``make eco1-equivalence``), with the scan enable held low:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0)
