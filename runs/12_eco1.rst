@@ -120,3 +120,78 @@ patched RTL (``make eco1-equivalence``), with the scan enable held low:
 .. code-block:: text
 
    Verdict: EQUIVALENT (exit 0)
+
+4 Sign-off of the ECO layout
+============================
+
+Run S7 judged run E5 with ``signoff/orris_ce_eco1.toml`` and ``--record``.
+That configuration includes the locked limits unchanged, judges the patched
+copy's RTL and testbench (``build/eco1/``, from ``make eco1-src``), and
+starts its frozen check from the released layout's DEF. It ended as below.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 583 s
+     note: placement: frozen.except allows 61 changes
+   PASS  equiv        6 of 6 items passed, 212 s
+   PASS  rtl          7 of 7 items passed, 1532 s
+   PASS  electrical   19 of 19 items passed, 743 s
+   PASS  slack        48 of 48 items passed, 756 s
+   FAIL  mutants      1 of 2 items passed, 3365 s
+     fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved
+     equivalent)
+   PASS  drc          3 of 3 items passed, 3445 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL orris_ce_eco1 (not signed off): 29 passed; failed: mutants;
+   not applicable: rebuilt, levels, faults, record
+
+Every check that the released design passes passed here too, the frozen
+check and the goals among them. The mutants bar failed with the same five
+survivors as the released design, whose proofs stop at the same 20 s limit
+(56 proofs at 20 s, 20 at 19 s, the survivors' logs empty). The ECO's
+pending row, added after this run, lists it as open with that reason, so a
+later run ends OPEN on it. The frozen check's figures and the goals that
+bound them are listed below.
+
+=================  ======  ==============================================
+Figure             Run S7  Goal
+=================  ======  ==============================================
+cells_added        123     at most 140: 56 patch cells and the buffers
+cells_removed      61      at most 61: the old cones, listed under except
+cells_moved        0       0
+cells_resized      0       0
+nets_rerouted      290     at most 500: the patch's nets and neighbours
+=================  ======  ==============================================
+
+The main figures of runs S5 (release 1.1) and S7 (ECO 1) are compared
+below.
+
+==========================================  ===================  ===================
+Figure                                      S5, released         S7, ECO 1
+==========================================  ===================  ===================
+Setup, func, ss                             +0.727 ns            +0.718 ns
+Hold, ff                                    +0.112 ns            +0.112 ns
+Cell area                                   744,243 µm²          744,788 µm²
+Wire length                                 2.852 m              2.866 m
+Power, workload, tt                         89.9 mW              89.9 mW
+Synthesized cells                           54,398               54,194
+Testbench CPU, twelve runs, under load      21.7 s               19.8 s
+Lines / branches covered                    98.41% / 97.86%      98.41% / 97.86%
+DRC markers                                 0                    0
+==========================================  ===================  ===================
+
+The worst setup path of run S7 is in the solver's multiplier, away from
+the patch; it lost 9 ps to the rerouting of neighbouring nets.
+
+5 Open and not run
+==================
+
+- The mutants bar, as for the released design.
+- Release 1.2 was not run: no ``make signoff``, ``make eco1-handoff`` or
+  ``--release`` run of the ECO from a clean checkout has been made, so ECO 1
+  is not released.
+- Run S7 judged the layout of run E5 in the working folder, built by
+  ``make eco1-layout``, not from a clean checkout.
+- The sequencer's second clamp can never act, since the register already
+  clamps, and its branch stays uncovered, as in the released design.
