@@ -177,6 +177,16 @@ without taps, fill and decap.
      - 0 (deck)
      - 70,088
      - 11_release_1_1
+   * - R2
+     - 7baabef
+     - release bars on F09
+     - +0.727
+     - 0
+     - +0.112
+     - 0
+     - 0 (deck)
+     - 70,088
+     - 11_release_1_1
    * - E1
      - 00c20d8
      - ECO 1 on F09, no repair
@@ -205,6 +215,16 @@ without taps, fill and decap.
      - +0.104
      - not run
      - 0 (router)
+     - 70,150
+     - 12_eco1
+   * - S7
+     - 1051d12
+     - sign-off of E5, ECO config
+     - +0.718
+     - 0
+     - +0.112
+     - 0
+     - 0 (deck)
      - 70,150
      - 12_eco1
 
