@@ -139,7 +139,7 @@ ghost     new, 11 frames                         the ghost test
 ========  =====================================  ============================================
 
 The ghost test adds 0.93 ms of simulated time and about 0.8 s of CPU time
-to the r9_carry255 run (0.75 to 1.2 s measured alone on a shared machine).
+to the r9_carry255 run (0.75 to 1.2 s measured alone on a loaded machine).
 
 5 Open items
 ============
