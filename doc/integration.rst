@@ -427,6 +427,16 @@ ECO's hand-off views are made by ``make eco1-handoff`` into
 ``build/eco1/handoff/``, with the same names and kinds as in section 2, and
 replace the released views at the top level.
 
+Release 1.2 built both layouts from a clean checkout and judged them one
+after the other (runs S8 and S9, ``runs/13_release_1_2.rst``). The ECO's
+sign-off slack is +0.718 ns setup at ss_100C_1v60 against the released
++0.727 ns, and hold stays +0.112 ns at ff_n40C_1v95; the frozen check found
+0 changes to ports, pins, pin order, outline, clock tree and placement. The
+hand-off check passed on the ECO's views (run H4), each view within the
+check's 0.020 ns of flat timing on the ECO's routed netlist. The ECO's views
+were not compared arc by arc with the released ones, so a top level built
+on the released views should time again with the ECO's.
+
 11 Estimates
 ============
 

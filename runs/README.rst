@@ -227,13 +227,46 @@ without taps, fill and decap.
      - 0 (deck)
      - 70,150
      - 12_eco1
+   * - S8
+     - 93557e1
+     - sign-off of F09, release 1.2
+     - +0.727
+     - 0
+     - +0.112
+     - 0
+     - 0 (deck)
+     - 70,088
+     - 13_release_1_2
+   * - S9
+     - 93557e1
+     - sign-off of the ECO 1 layout, release 1.2
+     - +0.718
+     - 0
+     - +0.112
+     - 0
+     - 0 (deck)
+     - 70,150
+     - 13_release_1_2
+   * - R3
+     - 93557e1
+     - release bars on the ECO 1 layout
+     - +0.718
+     - 0
+     - +0.112
+     - 0
+     - 0 (deck)
+     - 70,150
+     - 13_release_1_2
 
 Partial runs P1 to P4 (``--only`` runs of the bench and the mutants) are
 listed in ``07_mutants_and_bench.rst``, and run M1 (``--only mutants`` at
 patience 30) in ``11_release_1_1.rst``. Runs E1 to E5 are ECO runs on the
 routed layout of F09, judged by the flow's extracted timing; E2 to E4 are
 listed in ``12_eco1.rst``. The flow's slacks of E1 and E5 are those of its
-own extraction, not sign-off's.
+own extraction, not sign-off's. Release 1.2's own checks (run C1)
+and hand-off runs (H4 for ECO 1, H5 for the released design) are listed
+in ``13_release_1_2.rst``.
 
 The layout picture ``layout.png`` is of run F08, drawn by
 ``scripts/draw_layout.tcl``, and ``layout_eco1.png`` is of run E5.
+Release 1.2 drew both again from its own layouts, byte for byte the same.
