@@ -211,8 +211,10 @@ released placed layout, which the ECO does not change.
 - The mutants bar, as for the released design.
 - Release 1.2 was not run: no ``make signoff``, ``make eco1-handoff`` or
   ``--release`` run of the ECO from a clean checkout has been made, so ECO 1
-  is not released.
+  is not released. Release 1.2 has since been run from a clean checkout
+  (``13_release_1_2.rst``), with the same layout and figures.
 - Runs S7 and H3 and the own checks judged the layout of run E5 in the
   working folder, built by ``make eco1-layout``, not from a clean checkout.
+  Release 1.2's runs S9, C1 and H4 judged it again from a clean checkout.
 - The sequencer's second clamp can never act, since the register already
   clamps, and its branch stays uncovered, as in the released design.
