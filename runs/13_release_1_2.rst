@@ -251,7 +251,20 @@ The worst differences between view and flat timing are those of the
 released views to within 0.1 ps. The ECO's Liberty views were not compared
 arc by arc with the released ones.
 
-6 Open and not run
+6 Landing checks
+================
+
+``.ci/run`` ran in a clean clone of the "Release 1.2" commit 1821ce3 with
+an empty ``HOME``, from 22:06 to 22:24 UTC, with nothing else running.
+It installed what it uses and ran ``make ci``, which ended as below; the
+steps include design and bench on ECO 1's patched copy.
+
+.. code-block:: text
+
+   own-checks selftest PASS
+   8 passed, 0 failed
+
+7 Open and not run
 ==================
 
 - The mutants bar of both designs, in ``signoff/pending`` with its 'tool:'
