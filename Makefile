@@ -330,135 +330,26 @@ handoff-selftest: handoff-views
 	else echo "handoff selftest FAIL: the check did not fail as expected without the shift view"; exit 1; fi
 	@echo "handoff selftest PASS: the check fails on each faulty hand-off as expected"
 
-# ---------------------------------------------------------------- ECO 1
-# The functional ECO on the released routed layout. The patched copy of
-# the sources comes from eco/eco1.patch; its synthesis gives the new logic,
-# the changed register cones are found against the released synthesis, and
-# the ECO stage puts only those into the released database.
-ECO1_DIR      := build/eco1
-ECO1_SRC      := $(ECO1_DIR)/src
-ECO1_SYNTH    := $(ECO1_DIR)/synth
-ECO1_NETLIST  := $(ECO1_SYNTH)/orris_ce.synth.v
-ECO1_CHANGES  := $(ECO1_DIR)/changed_logic.txt
-ECO1_FLOW     := $(ECO1_DIR)/flow
-ECO1_STAGE    := 11_eco1
-ECO1_DB       := $(ECO1_FLOW)/$(ECO1_STAGE).odb
-ECO1_START    := $(FLOW_BUILD)/10_eco.odb
-ECO1_LAYOUT_NETLIST := $(ECO1_FLOW)/orris_ce_$(ECO1_STAGE).v
-
--include eco/eco1.mk
-
-.PHONY: eco1 eco1-synth eco1-layout eco1-equivalence eco1-handoff eco1-checks
-eco1: eco1-layout eco1-equivalence
-
-# Synthesis of the patched copy, with the released design's cell list
-eco1-synth:
-	@$(MAKE) --no-print-directory eco1-src
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH) DONT_USE_FILE=$(DONT_USE_FILE) \
-	    RTL_FILES="$$(ls $(ECO1_SRC)/rtl/*.v | sort | tr '\n' ' ')"
-
-# Changed register cones, redone when either netlist's content changes
-$(ECO1_DIR)/changed_logic.sum: FORCE eco1-synth $(SYNTH_NETLIST) scripts/eco/changed_logic.py
-	@sha256sum $(filter-out FORCE eco1-synth,$^) $(ECO1_NETLIST) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO1_CHANGES): $(ECO1_DIR)/changed_logic.sum
-	$(PYTHON_EXE) scripts/eco/changed_logic.py $(SLOW_LIB) $(SYNTH_NETLIST) $(ECO1_NETLIST) $@.new \
-	    > $(ECO1_DIR)/changed_logic.log 2>&1 || { tail -n 5 $(ECO1_DIR)/changed_logic.log; exit 1; }
-	@grep -v '^changed ' $(ECO1_DIR)/changed_logic.log || true
-	mv $@.new $@
-
-# The ECO stage reads the released database and writes its own folder
-$(ECO1_FLOW)/$(ECO1_STAGE).sum: FORCE $(ECO1_START) $(ECO1_CHANGES) flow/eco1.tcl $(STAGE_COMMON)
-	@mkdir -p $(ECO1_FLOW)/logs
-	@ln -sfn $(abspath $(FLOW_BUILD))/views $(ECO1_FLOW)/views
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO1_DB): $(ECO1_FLOW)/$(ECO1_STAGE).sum
-	@echo "layout stage $(ECO1_STAGE)"
-	@start=$$(date +%s); \
-	FLOW_BUILD=$(ECO1_FLOW) SDC_FILE=$(SDC_FILE) DONT_USE_FILE=$(DONT_USE_FILE) \
-	ECO_START=$(ECO1_START) ECO_CHANGES=$(ECO1_CHANGES) ECO_STAGE=$(ECO1_STAGE) \
-	    $(LAYOUT_RUN) flow/eco1.tcl > $(ECO1_FLOW)/logs/$(ECO1_STAGE).log 2>&1 \
-	    || { tail -n 30 $(ECO1_FLOW)/logs/$(ECO1_STAGE).log; rm -f $@; exit 1; }; \
-	test -f $@ || { echo "stage $(ECO1_STAGE) wrote no $@"; exit 1; }; \
-	touch $@; grep '^eco1' $(ECO1_FLOW)/logs/$(ECO1_STAGE).log; \
-	echo "$(ECO1_STAGE) $$(( $$(date +%s) - start )) s" | tee -a $(ECO1_FLOW)/logs/times.txt
-
-$(ECO1_LAYOUT_NETLIST): $(ECO1_DB)
-	@test -s $@ || { echo "stage $(ECO1_STAGE) wrote no $@"; exit 1; }
-
-$(ECO1_FLOW)/$(ECO1_STAGE).gds: $(ECO1_DB) flow/stream_gds.py
-	@echo "GDS of $(ECO1_STAGE)"
-	@cd $(ECO1_FLOW) && $(KLAYOUT) -zz -r $(CURDIR)/flow/stream_gds.py \
-	    -rd def_file=$(ECO1_STAGE).def -rd gds_file=$(ECO1_STAGE).new.gds -rd tech_file=$(STREAM_TECH) \
-	    -rd lef_files="$(STREAM_LEFS)" -rd layout_files="$(STREAM_CELLS)" \
-	    > logs/$(ECO1_STAGE).gds.log 2>&1 || { tail -n 20 logs/$(ECO1_STAGE).gds.log; exit 1; }; \
-	test -s $(ECO1_STAGE).new.gds || { echo "no GDS written for $(ECO1_STAGE)"; exit 1; }; \
-	mv $(ECO1_STAGE).new.gds $(ECO1_STAGE).gds
-
-$(ECO1_FLOW)/$(ECO1_STAGE).png: $(ECO1_DB) scripts/draw_layout.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_FLOW)/$(ECO1_STAGE).def \
-	LAYOUT_PNG=$@ SRAM_LEF_DIR=$(FLOW_BUILD)/views \
-	    $(OPENROAD) -exit scripts/draw_layout.tcl > $(ECO1_FLOW)/logs/$(ECO1_STAGE).picture.log 2>&1 \
-	    || { tail -n 20 $(ECO1_FLOW)/logs/$(ECO1_STAGE).picture.log; exit 1; }
-
-# The platform's antenna audit must list no pin on the ECO's layout
-$(ECO1_FLOW)/$(ECO1_STAGE).antenna_pins.txt: $(ECO1_DB) flow/antenna_pins.tcl
-	FLOW_BUILD=$(ECO1_FLOW) FLOW_HOME=$(FLOW_HOME) ANTENNA_STAGE=$(ECO1_STAGE) $(OPENROAD) -exit flow/antenna_pins.tcl \
-	    > $(ECO1_FLOW)/logs/$(ECO1_STAGE).antenna_openroad.log 2>&1 \
-	    || { tail -n 20 $(ECO1_FLOW)/logs/$(ECO1_STAGE).antenna_openroad.log; exit 1; }
-
-eco1-layout: $(ECO1_FLOW)/$(ECO1_STAGE).gds $(ECO1_FLOW)/$(ECO1_STAGE).png $(ECO1_FLOW)/$(ECO1_STAGE).antenna_pins.txt
-	@count=$$(grep -c . $(ECO1_FLOW)/$(ECO1_STAGE).antenna_pins.txt || true); \
-	    echo "antenna audit of $(ECO1_STAGE): $$count pins over the platform's rules"; test $$count -eq 0
-
-# Hand-off views of the ECO's layout, from its own sign-off run
-eco1-handoff: eco1-layout
-	@$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO1_FLOW) HANDOFF_STAGE=$(ECO1_STAGE) \
-	    HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_REPORT=build/signoff/orris_ce_eco1/report.json
-
-# The project's own checks on the ECO's layout; the placed layout before the
-# hold repair is the released one
-eco1-checks: eco1-synth
-	@$(MAKE) --no-print-directory own-checks CHECKS_BUILD=$(ECO1_DIR)/checks \
-	    FINAL_DEF=$(ECO1_FLOW)/$(ECO1_STAGE).def SYNTH_NETLIST=$(ECO1_NETLIST) \
-	    WITHDRAWN_NETLISTS="$(ECO1_NETLIST) $(ECO1_FLOW)/$(ECO1_STAGE).def" \
-	    CLOCK_SLEW_SPEF=build/signoff/orris_ce_eco1/parasitics/CORNER.spef \
-	    DESIGN_JSON=$(ECO1_DIR)/design.json
-
-# The ECO's layout netlist proved equal to the patched RTL
-eco1-equivalence: $(ECO1_LAYOUT_NETLIST)
-	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO1_SYNTH) \
-	    RTL_FILES="$$(ls $(ECO1_SRC)/rtl/*.v | sort | tr '\n' ' ')" \
-	    EQ_NETLIST=$(ECO1_LAYOUT_NETLIST) EQ_NAME=$(ECO1_STAGE)
-
 # ---------------------------------------------------------------- sign-off
-# Every result from a clean checkout to GDS, ECO included, then the sign-off
-# command and the project's own checks. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from the same run.
+# Every result from a clean checkout to GDS, then the sign-off command and
+# the project's own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# from the same run.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-# The released design and its ECO are judged one after the other, since two
-# runs side by side would not fit in the machine's memory.
-signoff: layout handoff eco1-layout eco1-handoff
+signoff: layout handoff
 	@status=0; \
 	signoff run signoff/orris_ce.toml --out build/signoff/orris_ce $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/orris_ce_eco1.toml --out build/signoff/orris_ce_eco1 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- landing checks
-# The README's test command. Function checks of the sign-off command on the
-# released design and on the ECO's patched copy, the flow through placement
-# with its checks, the equivalence proof of the placed netlist, early
-# sign-off on the placed DEF, the floorplan check and the own checks'
-# failures on their bad inputs.
+# The README's test command. Function checks of the sign-off command, the
+# flow through placement with its checks, the equivalence proof of the placed
+# netlist, early sign-off on the placed DEF, the floorplan check and the own
+# checks' failures on their bad inputs.
 CI_BUILD ?= build/ci
-CI_STEPS := ci-model ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-floorplan ci-selftest
+CI_STEPS := ci-model ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-selftest
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -475,11 +366,6 @@ ci-model:
 
 ci-function:
 	signoff run signoff/orris_ce.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_BUILD)/function
-
-# The ECO's patched copy: its design and bench
-ci-eco1-function:
-	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/orris_ce_eco1.toml --only lock,design,bench -j 8 --out $(CI_BUILD)/eco1_function
 
 ci-equivalence: $(FLOW_BUILD)/6_place_detail.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FLOW_BUILD)/6_place_detail.v EQ_NAME=placed

@@ -86,7 +86,7 @@
       "+test=reset_phase +seed=9 +verilator+error+limit+100",
       "+test=reset_all +seed=10 +verilator+error+limit+100",
       "+test=r1_r2 +seed=11 +verilator+error+limit+100",
-      "+test=r9_carry255 +seed=12 +verilator+error+limit+100"
+      "+test=r9_carry255,ghost +seed=12 +verilator+error+limit+100"
     ]
   },
   "spec": "doc/plan.rst",

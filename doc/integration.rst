@@ -399,43 +399,29 @@ register clock trees are then driven from ``core_clk``, and shift runs at
 chain ends on a flip-flop with a reset, so ``scan_out`` is known after reset
 in func. In func both test inputs must be held low.
 
-10 ECO 1: LAMBDA clamp
-======================
+10 Changes from release 1.2
+===========================
 
-ECO 1 is a functional change made on the released routed layout. LAMBDA is
-clamped at 0xFEFF in place of 0xFF00, so that for every value the register
-can hold a steady tap settles to exactly x and a vanished path settles to 0
-(the Orris-CE specification, section 3.10, as patched). The change to the
-sources is ``eco/eco1.patch``, and ``make eco1`` builds the layout in
-``build/eco1/flow/`` from the released database. The differences seen by a
-top level are listed below.
+Release 2.0 is a revision of the RTL. LAMBDA is clamped at 0xFEFF, where
+releases 1.0 and 1.1 clamped it at 0xFF00, so that for every value the
+register can hold a steady tap settles to exactly x and a vanished path
+settles to 0 (the Orris-CE specification, section 3.10). Release 1.2 made
+the same change on the routed layout of release 1.1. The differences seen by
+a top level are listed below.
 
 ========================================  =====================================
-Item                                      ECO 1 against the released block
+Item                                      Release 2.0 against releases 1.0, 1.1
 ========================================  =====================================
 LAMBDA write above the clamp              stored as 0xFEFF (before, values
                                           above 0xFF00 as 0xFF00)
 LAMBDA read after writing 0xFF00-0xFFFF   0x0000_FEFF (before, 0x0000_FF00)
 LAMBDA reset value                        0x0000_F000, unchanged
-Pins, outline, LEF pin shapes             unchanged
-Clock tree, register names                unchanged
-Scan chains                               unchanged in order and length
+Ports                                     unchanged
 ========================================  =====================================
 
 Software that writes 0xFF00 keeps working, and reads back 0xFEFF. The
-ECO's hand-off views are made by ``make eco1-handoff`` into
-``build/eco1/handoff/``, with the same names and kinds as in section 2, and
-replace the released views at the top level.
-
-Release 1.2 built both layouts from a clean checkout and judged them one
-after the other (runs S8 and S9, ``runs/13_release_1_2.rst``). The ECO's
-sign-off slack is +0.718 ns setup at ss_100C_1v60 against the released
-+0.727 ns, and hold stays +0.112 ns at ff_n40C_1v95; the frozen check found
-0 changes to ports, pins, pin order, outline, clock tree and placement. The
-hand-off check passed on the ECO's views (run H4), each view within the
-check's 0.020 ns of flat timing on the ECO's routed netlist. The ECO's views
-were not compared arc by arc with the released ones, so a top level built
-on the released views should time again with the ECO's.
+layout is new, so the hand-off views of section 2 replace those of every
+earlier release, and a top level must time again with them.
 
 11 Estimates
 ============

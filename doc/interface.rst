@@ -182,7 +182,7 @@ Field               Bits used    Clamp
 CTRL.mode_src       [2:1]        3 is stored as 2
 TAPS.K              [4:0]        0 is stored as 1, 17 to 31 as 16
 ITER                [2:0]        0 is stored as 1, 7 as 6 (6 and 7 as 5 if LANES < 16)
-LAMBDA              [15:0]       values above 0xFF00 are stored as 0xFF00
+LAMBDA              [15:0]       values above 0xFEFF are stored as 0xFEFF
 SEED420             [7:0]        0 is stored as 0x01
 SEED945             [8:0]        0 is stored as 0x001
 ==================  ===========  ==========================================
@@ -192,8 +192,10 @@ CTRL.enable allows new windows. CTRL.mode_src selects the header mode
 sends mode_src to the capture unit, even if the value is unchanged.
 
 LAMBDA is the forgetting factor as an unsigned fraction with 16 fractional
-bits. The largest value, 0xFF00, is 1 - 2^-8. A seed is the LFSR state
-that gives chip index 0 (the Orris-CE specification, section 4).
+bits. The largest value, 0xFEFF, is 1 - 257 · 2^-16. Above it a tap that
+settles from above can stay one LSB high, and a vanished path can leave a
+tap of value 1 (the Orris-CE specification, section 3.10). A seed is the
+LFSR state that gives chip index 0 (the Orris-CE specification, section 4).
 
 STATUS.busy is high from a frame's start to its completion. STATUS.clearing
 is high after a core reset while ``u_gain`` and ``u_prior`` are being

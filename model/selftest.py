@@ -180,13 +180,28 @@ def carried_list_limited_to_sixteen():
 
 @check
 def tracker_steady_state():
-    for lam, tolerance in ((0xF000, 0), (0xFE00, 0), (0xFF00, 1)):
+    for lam in (0xF000, 0xFE00, om.LAMBDA_MAX):
         for x in (-700, -1, 0, 1, 555):
             for start in (0, 256 * x + 50000, 256 * x - 50000):
                 h = [(start, start)]
                 for _ in range(6000):
                     h, taps = om.tracker(h, [(x, x)], lam, om.PN945)
-                assert abs(taps[0][0] - x) <= tolerance and abs(h[0][0] - 256 * x) <= 128
+                assert taps[0][0] == x and abs(h[0][0] - 256 * x) <= 128
+
+
+# One step above the clamp a tap held at e = +128 streams x + 1 for good
+@check
+def lambda_clamp_is_largest_exact():
+    assert om.clamp_lambda(0xFFFF) == om.LAMBDA_MAX and om.clamp_lambda(om.LAMBDA_MAX) == om.LAMBDA_MAX
+    for x in (-700, 0, 555):
+        h = [(256 * x + 129, 256 * x + 129)]
+        for _ in range(3):
+            h, taps = om.tracker(h, [(x, x)], om.LAMBDA_MAX, om.PN945)
+        assert taps[0] == (x, x)
+        h = [(256 * x + 129, 256 * x + 129)]
+        for _ in range(3):
+            h, taps = om.tracker(h, [(x, x)], om.LAMBDA_MAX + 1, om.PN945)
+        assert taps[0] == (x + 1, x + 1) and h[0][0] - 256 * x == 128
 
 
 @check

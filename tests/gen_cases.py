@@ -200,6 +200,42 @@ def case_fullscale():
     return [frame(om.PN945, paths, rng, noise=1.0) for _ in range(2)]
 
 
+# Ghost case: a vanished path and a steady tap, each brought to e = +129
+# above 256x by one frame at a moderate LAMBDA and then run at 0xFF00
+GHOST_STEADY = 77
+GHOST_DELAY = 40
+GHOST_TOP = 0xFF00
+
+
+def tracker_lambda(high, low, error=129):
+    """Smallest LAMBDA that takes H = 256 * high to 256 * low + error."""
+    for lam in range(1, om.LAMBDA_MAX + 1):
+        if all(om.rnd(lam * 256 * (a - b), 16) == error for a, b in zip(high, low)):
+            return lam
+    raise AssertionError("no LAMBDA gives e = %d" % error)
+
+
+def case_ghost():
+    rng = np.random.default_rng(129)
+    steady = {GHOST_STEADY: 20.0 + 20.0j}
+    strong = {GHOST_STEADY: 32.0 + 32.0j}
+    path = {GHOST_DELAY: 12.0 + 12.0j}
+
+    def ghost_frame(paths, lam):
+        return frame(om.PN420, paths, rng, noise=0.0, taps=1, iterations=1, lam=lam)
+
+    frames = [ghost_frame(path, 0), ghost_frame({}, 0)]
+    frames += [ghost_frame({}, GHOST_TOP) for _ in range(3)]
+    frames += [ghost_frame(steady, 0), ghost_frame(strong, 0), ghost_frame(steady, 0)]
+    frames += [ghost_frame(steady, GHOST_TOP) for _ in range(3)]
+
+    traces = [r["trace"] for r in om.run_frames(frames[:7], 12)]
+    frames[1]["lambda"] = tracker_lambda(traces[0]["x"][GHOST_DELAY], (0, 0))
+    low = traces[5]["x"][GHOST_STEADY]
+    frames[7]["lambda"] = tracker_lambda(traces[6]["x"][GHOST_STEADY], low)
+    return frames
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -214,6 +250,7 @@ CASES = {
     "silent": case_silent,
     "clamp": case_clamp,
     "fullscale": case_fullscale,
+    "ghost": case_ghost,
 }
 
 
@@ -273,11 +310,11 @@ def check_case(name, frames, records, lanes):
         assert [r["status"] for r in records] == ["window", "disabled", "abandoned", "window"]
         assert traces[3]["carried_priors"] == sorted(d for d, _ in traces[0]["kept"])
     if name == "clamp":
-        assert (traces[0]["taps"], traces[0]["iterations"], traces[0]["lambda"]) == (1, cap, 0xFF00)
+        assert (traces[0]["taps"], traces[0]["iterations"], traces[0]["lambda"]) == (1, cap, om.LAMBDA_MAX)
         assert (traces[1]["taps"], traces[1]["iterations"], traces[1]["lambda"]) == (16, 1, 0)
         assert traces[0]["seed"] == 1 and traces[1]["seed"] == 1
     if name == "r9":
-        assert all(tr["lambda"] == 0xFF00 for tr in traces)
+        assert all(fr["lambda"] == 0xFF00 and tr["lambda"] == om.LAMBDA_MAX for fr, tr in zip(frames, traces))
         assert 140 not in [d for d, _ in traces[2]["kept"]]
         assert all(140 in [d for d, _ in tr["kept"]] for tr in traces[3:])
     if name == "backpressure":
@@ -291,6 +328,25 @@ def check_case(name, frames, records, lanes):
         assert stream_with_divider(frames, lanes, quotient_without_low_bits) != words
     if name == "resets":
         assert all(tr["mode"] == om.PN420 and tr["iterations"] == 2 for tr in traces)
+    if name == "ghost":
+        steady = [tr["taps_out"][GHOST_STEADY] for tr in traces]
+        vanished = [tr["taps_out"][GHOST_DELAY] for tr in traces]
+        x = traces[5]["x"][GHOST_STEADY]
+        assert steady[5] == x and all(tr["x"][GHOST_STEADY] == x for tr in traces[7:])
+        assert all(tr["x"][GHOST_DELAY] == (0, 0) for tr in traces[1:5])
+        for first in (1, 7):
+            delay = GHOST_DELAY if first == 1 else GHOST_STEADY
+            target = (0, 0) if first == 1 else x
+            h = traces[first]["h"][delay]
+            assert all(h[c] - 256 * target[c] == 129 for c in range(2))
+            assert all(tr["lambda"] == om.LAMBDA_MAX for tr in traces[first + 1:first + 4])
+
+            # The released clamp keeps e at +128 and streams x + 1
+            for _ in range(3):
+                (h,), (tap,) = om.tracker([h], [target], GHOST_TOP, om.PN945)
+            assert tap == (target[0] + 1, target[1] + 1)
+        assert vanished[3:5] == [(0, 0), (0, 0)] and steady[9:11] == [x, x]
+        assert vanished[2] != (0, 0) and steady[8] != x
     if name == "workload":
         assert all(tr is not None and tr["iterations"] == cap for tr in traces)
         assert len(frames[0]["paths"]) == 16 and 0 in frames[0]["paths"] and 255 in frames[0]["paths"]

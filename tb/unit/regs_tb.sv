@@ -317,9 +317,10 @@ module regs_tb;
         if (cfg_iter_12 !== 3'd5)
             fail("iteration cap at twelve lanes not clamped to 5");
         expect_write(6'h02, 32'd3,        32'd3);
-        expect_write(6'h03, 32'h0000FFFF, 32'h0000FF00);
-        expect_write(6'h03, 32'h0000FF01, 32'h0000FF00);
-        expect_write(6'h03, 32'h0001FF00, 32'h0000FF00);
+        expect_write(6'h03, 32'h0000FFFF, 32'h0000FEFF);
+        expect_write(6'h03, 32'h0000FF00, 32'h0000FEFF);
+        expect_write(6'h03, 32'h0001FEFF, 32'h0000FEFF);
+        expect_write(6'h03, 32'h0000FEFE, 32'h0000FEFE);
         expect_write(6'h03, 32'h00011234, 32'h00001234);
         expect_write(6'h04, 32'h00000000, 32'h01);
         expect_write(6'h04, 32'h000001A5, 32'hA5);
