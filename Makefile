@@ -345,11 +345,11 @@ signoff: layout handoff
 
 # ---------------------------------------------------------------- landing checks
 # The README's test command. Function checks of the sign-off command, the
-# flow through placement with its checks, the equivalence proof of the placed
-# netlist, early sign-off on the placed DEF, the floorplan check and the own
-# checks' failures on their bad inputs.
+# SRAM wrappers' unit tests, the flow through placement with its checks, the
+# equivalence proof of the placed netlist, early sign-off on the placed DEF,
+# the floorplan check and the own checks' failures on their bad inputs.
 CI_BUILD ?= build/ci
-CI_STEPS := ci-model ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-selftest
+CI_STEPS := ci-model ci-function ci-unit ci-flow ci-equivalence ci-early ci-floorplan ci-selftest
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -363,6 +363,11 @@ ci:
 
 ci-model:
 	cd model && python3 selftest.py
+
+# The SRAM wrappers' unit tests, then the gated-wrapper test on broken gates
+ci-unit:
+	$(SHELL) tb/unit/run_unit.sh sram sram_gated
+	$(SHELL) tb/unit/sram_gate_selftest.sh
 
 ci-function:
 	signoff run signoff/orris_ce.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_BUILD)/function

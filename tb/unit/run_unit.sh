@@ -7,7 +7,7 @@ set -eu
 
 KIT=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 OUT=build/rtl_infra/unit
-TESTS=${*:-"fifo regs capture sram"}
+TESTS=${*:-"fifo regs capture sram sram_gated"}
 
 rtl_for() {
     case $1 in
@@ -16,7 +16,8 @@ rtl_for() {
         capture) echo "rtl/ce_capture.v rtl/ce_data_sync.v rtl/ce_sample_fifo.v rtl/ce_obs_writer.v
                        rtl/ce_sram_512x32.v rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
                        tb/unit/ce_sync2_jitter.sv rtl/ce_reset_sync.v rtl/ce_clock_gate.v" ;;
-        sram)    echo "rtl/ce_sram_512x32.v rtl/ce_sram_256x32.v rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+        sram|sram_gated)
+                 echo "rtl/ce_sram_512x32.v rtl/ce_sram_256x32.v rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
                        rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v rtl/ce_clock_gate.v" ;;
     esac
 }
