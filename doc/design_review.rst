@@ -11,7 +11,10 @@ through the plan and shown to fail, with its severity, the fix that the
 plan took and the test or run in this repository that covers it. Rows R1
 to R10 come from the first review. Rows S1 to S5 come from a second review
 of the plan, in which the cases were found by reading alone and each was
-then run against the design as it stands.
+then run against the design as it stands. Rows C1 to C14 come from a review
+of the power revision's clock structure (release 2.0), by a reviewer who had
+only the requirements and the changed sections of the specification
+(sections 5, 9.1 and 11.3).
 
 Bench runs are named after their plusargs (``test=workload`` and so on) and
 are listed in the design description (``design.json``). Own scripts are
@@ -152,3 +155,104 @@ The findings of both reviews are listed in the following table.
      - Address, direction and write data are held in register-domain
        flip-flops without reset, loaded only when a request starts.
      - Bench ``test=reset_reg``; ``tb/unit`` register-port test.
+   * - C1
+     - The gates are tree sinks, so everything behind a gate is clocked later
+       by the gate's delay and its subtree. Hold from ungated flip-flops into
+       gated ones (scan links included) and into the SRAM inputs can fail at
+       ff, and paths out of a gated bank lose setup.
+     - medium
+     - The tree builder balances every branch behind a gate against the rest
+       of the tree, through the gate, to the flip-flops and SRAM clock pins
+       behind it (section 9.1). Hold repair then covers what is left.
+     - Sign-off slack of release 2.0 at ff in func and shift, and at ss; own
+       checks hold-buffers and scan-shift on the final layout; ``make gate-
+       timing`` (SRAM inputs at ff).
+   * - C2
+     - An SRAM chip select that settles after the gate's latch closes at the
+       slow corner gives no access, while ``read0`` still opens the read-data
+       register, which then loads a stale word.
+     - low
+     - The budget is the gate's own setup at ss; the enables are timed as
+       data into the GATE pins.
+     - ``make gate-timing`` at ss (every GATE pin); sign-off slack at ss;
+       unit test ``sram_gated`` for selects in consecutive cycles.
+   * - C3
+     - The estimate leaves the new gates' own power out.
+     - low
+     - Section 11.3 counts the 17 new gates, about 0.1 mW in all.
+     - Sign-off power of release 2.0 against the estimate.
+   * - C4
+     - Section 5 said the read registers load the macro outputs during shift,
+       but under full scan they shift scan data.
+     - low
+     - Section 5 corrected: in shift they are scan flip-flops, and a held
+       word is lost until the next read.
+     - Unit test ``sram_gated`` (held words not judged after a scan_en edge);
+       own check scan-shift.
+   * - C5
+     - The saving rests on the typical-only SRAM view and was not marked as
+       an estimate.
+     - low
+     - Section 11.3 marks it as an estimate, with the case of a 10% smaller
+       saving (68.1 mW).
+     - Sign-off power of release 2.0, whose activity covers the gated clock
+       pins.
+   * - C6
+     - With its clock held low, a macro keeps the last access latched.
+       Whether the access then ends by itself is not given by the SRAM views.
+     - note
+     - Not changed. The behavioral model performs each access once, after the
+       falling edge.
+     - Not run: no transistor-level simulation of a macro with its clock held
+       low.
+   * - C7
+     - The half-cycle read path now runs between two separately gated clocks.
+     - note
+     - None needed in the text; the path is timed.
+     - ``make gate-timing`` (read registers at ss and ff); sign-off slack;
+       min_pulse_width in the sign-off timing.
+   * - C8
+     - Slew behind the new gates is not given.
+     - note
+     - The tree is built to the slew limit behind every gate.
+     - Own check clock-slew on every clock pin in both modes and three
+       corners.
+   * - C9
+     - The cell list might withdraw the sdlclkp gates.
+     - note
+     - The cell list keeps sdlclkp_1, _2 and _4.
+     - Own check withdrawn (0 withdrawn cells in every netlist).
+   * - C10
+     - If scan_en is not timed to the SCE pins, a gate may still be open in
+       the capture cycle.
+     - note
+     - Shift mode leaves scan_en free, so its paths to every SCE pin are
+       timed.
+     - Sign-off slack in shift; own check scan-enable.
+   * - C11
+     - The 72 mW goal and its workload are not defined in the changed
+       sections.
+     - note
+     - The goal is the sign-off configuration's, at tt on the locked
+       testbench's workload run.
+     - Sign-off goals of release 2.0.
+   * - C12
+     - The bank figures are not labelled.
+     - note
+     - They are each bank's flip-flop power in release 1.2, mostly clock-pin
+       internal power.
+     - Power record of release 1.2 and of release 2.0.
+   * - C13
+     - A reset that asserts inside a gate's latch setup window can give a
+       runt clock pulse.
+     - note
+     - As in release 1.2; every macro is written before it is read after a
+       core reset, and the sequencer clears u_gain and u_prior (R3).
+     - Bench reset runs (zero-delay simulation cannot show metastability).
+   * - C14
+     - A gate model with a delay could shift data by a cycle in RTL
+       simulation.
+     - note
+     - The gate is the kit's cell model in RTL and netlist alike.
+     - Sign-off gatesim (the bench on the synthesized and final netlists);
+       unit test ``sram_gated``.
