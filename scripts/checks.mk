@@ -118,6 +118,27 @@ own-checks-clock-slew:
 	    $(CHECK_RUN) clock-slew $(CHECKS_BUILD)/clock_slew.log $(CHECK_TIMEOUT) \
 	    $(SHELL) $(CHECKS_DIR)/clock_slew.sh
 
+# ---------------------------------------------------------------- gate timing
+# Setup at ss and hold at ff, in func, at the clock-gate enables, the SRAM
+# input pins and the registers of the SRAM read data
+GATE_TIMING_DEF  ?= $(FINAL_DEF)
+GATE_TIMING_SPEF ?= build/signoff/orris_ce/parasitics/CORNER.spef
+
+.PHONY: gate-timing
+gate-timing:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	for pair in ss_100C_1v60=$(SLOW_LIB) ff_n40C_1v95=$(FAST_LIB); do \
+	    corner=$${pair%%=*}; \
+	    $(CHECK_VIEWS) CHECK_DEF="$(GATE_TIMING_DEF)" SDC_FILES="$(SDC_FILE)" \
+	    CORNER_SPEF="$(subst CORNER,$$corner,$(GATE_TIMING_SPEF))" CORNER_LIB="$${pair#*=}" \
+	    MACRO_LIBS="$(MACRO_LIBS)" SIGNOFF_MODE=func SIGNOFF_CORNER=$$corner \
+	        timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_splash -exit $(CHECKS_DIR)/gate_timing.tcl \
+	        > $(CHECKS_BUILD)/gate_timing_$$corner.log 2>&1 || status=1; \
+	    grep '^gate-timing' $(CHECKS_BUILD)/gate_timing_$$corner.log || { tail -n 5 $(CHECKS_BUILD)/gate_timing_$$corner.log; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "gate-timing PASS"; else echo "gate-timing FAIL"; fi; exit $$status
+
 # ---------------------------------------------------------------- scan shift
 SCAN_DEF        ?= $(FINAL_DEF)
 SCAN_OUT        ?= $(CHECKS_BUILD)/scan_shift

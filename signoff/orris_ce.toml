@@ -98,3 +98,22 @@ scheme = "other"
 modes  = ["shift"]
 from   = ["core_rst_n", "smp_rst_n", "reg_rst_n"]
 reason = "in shift the reset synchronizers are bypassed, so each raw pin reaches the reset inputs directly; the tester holds the resets inactive while it shifts"
+
+# ---------------------------------------------------------------- goals
+# Power on the workload at tt, with the limits' 5 mW for each macro; the
+# four parts are recorded without bounds
+[[goal]]
+figure = "power_mw"
+max    = 72
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "sequential_power_mw"
+
+[[goal]]
+figure = "combinational_power_mw"
+
+[[goal]]
+figure = "macro_power_mw"
