@@ -1,5 +1,5 @@
 # ============================================================================
-# gate_timing.tcl  Slack at clock gates, SRAM pins and read registers
+# gate_timing.tcl  Slack at clock gates, SRAM pins and read data
 # ============================================================================
 # Run in openroad for one mode and one corner, with SIGNOFF_MODE and
 # SIGNOFF_CORNER set. Fails when a group has no timed pin or a slack is
@@ -66,7 +66,7 @@ proc worst {pins role} {
     return [list $timed $worst $where]
 }
 
-foreach group {gates macros reads} label {"clock-gate enables" "SRAM inputs" "SRAM read registers"} {
+foreach group {gates macros reads} label {"clock-gate enables" "SRAM inputs" "SRAM read data"} {
     set pins [set $group]
     lassign [worst $pins $role] timed slack where
     if {$timed == 0} {
