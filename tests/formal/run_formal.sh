@@ -82,6 +82,15 @@ mutate noclear ce_topk 2 \
     -e '/^        if (!rst_n)$/{N;d;}' \
     -e "s/^        else if (clear)\$/        if (1'b0)/"
 
+# Bank 0's counting flag, survivor 19, seen as 1 by its clock gate, and the
+# same fault with a count that is not cleared when its window completes
+counting_stuck="s/^\\( *\\.enable  (starting | ending | \\)counting),\$/\\1(counting | (b == 0))),/"
+mutate counting ce_sequencer 1 -e "$counting_stuck"
+mutate countgap ce_sequencer 1 -e "$counting_stuck"
+mutate countclr ce_sequencer 2 \
+    -e "$counting_stuck" \
+    -e "s/^\\( *\\)if (starting)\$/\\1if (starting \\& (b != 0))/"
+
 # ----------------------------------------------------------------------------
 # Proofs
 # ----------------------------------------------------------------------------
@@ -163,7 +172,8 @@ connect -set \\u_mut.q_word \\u_orig.q_word
 connect -set \\u_mut.x_new \\u_orig.x_new
 cd .."
 
-proofs="last3 delay stuck3 cnt298 cnt297 vecsce chipsce vecgap novalid noclear"
+proofs="last3 delay stuck3 cnt298 cnt297 vecsce chipsce vecgap novalid noclear
+        counting countgap countclr"
 
 prove last3 equal residual_miter "-D LAST3" "$residual" &
 prove delay equal residual_miter "" "$residual" &
@@ -177,6 +187,10 @@ prove vecgap different chip_store_miter "-D NO_RULE" rtl/ce_chip_store.v &
 wait
 prove novalid equal topk_miter "" rtl/ce_topk.v "" "" "w:u_mut.entry_valid" pdr &
 prove noclear different topk_miter "" rtl/ce_topk.v "" "" "w:u_mut.entry_valid" pdr &
+wait
+prove counting equal sequencer_miter "" rtl/ce_sequencer.v &
+prove countgap different sequencer_miter "-D NO_RULE" rtl/ce_sequencer.v &
+prove countclr different sequencer_miter "" rtl/ce_sequencer.v &
 wait
 
 passed=0
