@@ -20,8 +20,11 @@ set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 
 # ---------------------------------------------------------------- setup repair
+# Only the cells of failing paths change here. The full repair resized
+# 22,613 cells and added 6,995 buffers for 35 endpoints at -0.66 ns, where
+# 34 resized cells met them, and the tree and route stages repair again.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells
 detailed_placement
 improve_placement
 
