@@ -8,11 +8,13 @@ Orris-CE integration notes
 Orris-CE is delivered as one hard block, ``orris_ce``, in sky130 HD with its
 seven SRAM macros inside. Its ports and their behaviour are given in the
 document Orris-CE interface, and its function in the Orris-CE specification.
-This note gives what chip integration needs beyond those. Every figure below
-comes from the final layout (the ECO stage's database) of run S3, its
-sign-off run, or the hand-off check on it. The release run S4 rebuilt the
-same layout, with an identical final DEF, and gave the same figures. The design is not signed off, as
-the README states.
+This note gives what chip integration needs beyond those. The power of
+section 4.2 and the changes of section 10 are release 2.0's (runs S11 and
+H6). The other figures come from the final layout of run S3 (release 1.0),
+its sign-off run or the hand-off check on it, and were not measured again
+on release 2.0's layout, whose outline, pins and grid are the same and
+whose hand-off check passed (run H6). The design is not signed off, as the
+README states.
 
 2 Views
 =======
@@ -152,32 +154,37 @@ the block.
 ---------
 
 The power on the workload (the testbench's ``workload`` run, activity
-recorded by the sign-off run) is given below. The kit gives no power view
-of the SRAMs beyond their typical Liberty, so 5 mW is assumed for each of
-the seven macros on top of it, which is the assumption of the sign-off
-limits. The typical row is the sign-off figure of run S3. The slow and fast
-rows were computed with OpenROAD's ``report_power`` on the routed netlist,
-the corner's SPEF and the activity of run S3
-(``scripts/handoff/corner_power.tcl``), and the SRAM figure there is the
-typical one at every corner, because no other exists.
+recorded by the sign-off run) is given below for release 2.0. The kit gives
+no power view of the SRAMs beyond their typical Liberty, so 5 mW is assumed
+for each of the seven macros on top of it, which is the assumption of the
+sign-off limits. The typical row is the sign-off figure of run S11. The
+slow and fast rows were computed with OpenROAD's ``report_power`` on the
+routed netlist, the corner's SPEF and the activity of run S11
+(``scripts/handoff/corner_power.tcl``, run H6), and the SRAM figure there
+is the typical one at every corner, because no other exists.
 
-=============  ==============  ===============  ==========  =================================
+=============  ==============  ===============  ==========  ===================================
 Corner         Standard cells  SRAMs            Total       Source
-=============  ==============  ===============  ==========  =================================
-ss_100C_1v60   24.88 mW        59.26 mW         84.14 mW    report_power, activity of run S3
-tt_025C_1v80   30.51 mW        59.38 mW         89.89 mW    sign-off, run S3
-ff_n40C_1v95   34.63 mW        59.26 mW         93.89 mW    report_power, activity of run S3
-=============  ==============  ===============  ==========  =================================
+=============  ==============  ===============  ==========  ===================================
+ss_100C_1v60   23.94 mW        36.84 mW         60.78 mW    report_power, activity of run S11
+tt_025C_1v80   28.96 mW        36.86 mW         65.83 mW    sign-off, run S11
+ff_n40C_1v95   33.05 mW        36.84 mW         69.89 mW    report_power, activity of run S11
+=============  ==============  ===============  ==========  ===================================
 
-At the typical corner the same computation gave 30.41 mW for the standard
-cells against the sign-off's 30.51 mW. In the sign-off figure the clock tree
-takes 11.43 mW, the flip-flops 14.88 mW and the logic 4.20 mW.
+At the typical corner the same computation gave 29.07 mW for the standard
+cells against the sign-off's 28.96 mW.
 
-The static IR drop of run S3 at that power is 0.823 mV (0.046%) on ``VDD``,
-worst at ``u_gram``, and 0.762 mV (0.042%) on ``VSS``, worst at ``u_obs``,
-against the specification's 3% per rail. The analysis feeds every met5 strap
-at its pins. The drop of the top level's grid adds to it, so the top must
-keep its own share of the 3%.
+In release 2.0 every SRAM port's clock runs only in the cycles in which the
+port is selected, so the SRAMs' Liberty power fell from 24.4 mW to 1.9 mW,
+and the block draws 65.8 mW at tt where release 1.2 drew 89.9 mW. Of the
+sign-off figure, the clock tree and its gates take 11.50 mW, the flip-flops
+13.33 mW and the logic 4.14 mW.
+
+The static IR drop of run S11 at that power is 0.488 mV (0.027%) on the
+worse rail, against the specification's 3% per rail (run S3 of release 1.0
+had 0.823 mV on ``VDD``, worst at ``u_gram``, and 0.762 mV on ``VSS``). The
+analysis feeds every met5 strap at its pins. The drop of the top level's
+grid adds to it, so the top must keep its own share of the 3%.
 
 5 Clocks
 ========
@@ -419,9 +426,16 @@ LAMBDA reset value                        0x0000_F000, unchanged
 Ports                                     unchanged
 ========================================  =====================================
 
-Software that writes 0xFF00 keeps working, and reads back 0xFEFF. The
-layout is new, so the hand-off views of section 2 replace those of every
-earlier release, and a top level must time again with them.
+Software that writes 0xFF00 keeps working, and reads back 0xFEFF.
+
+The revision also gates the clock of each SRAM port by its chip select and
+gates three register banks by their own enables (the Orris-CE
+specification, sections 5, 9.1 and 11.3). A top level sees this only as
+lower power (section 4.2) and as 17 more clock gates on the scan enable,
+whose pins and timing are unchanged in kind. A word held on an SRAM read
+output is lost during scan shift, as before. The layout is new, so the
+hand-off views of section 2 replace those of every earlier release, and a
+top level must time again with them.
 
 11 Estimates
 ============
