@@ -257,9 +257,60 @@ without taps, fill and decap.
      - 0 (deck)
      - 70,150
      - 13_release_1_2
+   * - F10
+     - a59b4b5
+     - power revision RTL, routed, working folder
+     - +0.702
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 71,409
+     - 15_power_revision
+   * - S10
+     - a59b4b5
+     - sign-off of F10 (record failed on power and wire length)
+     - +0.858
+     - 0
+     - +0.108
+     - 0
+     - 0 (deck)
+     - 71,409
+     - 15_power_revision
+   * - F11
+     - e41208f
+     - F10 with setup repair at placement on failing paths alone
+     - +0.310
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 67,927
+     - 15_power_revision
+   * - S11
+     - 0b91394
+     - clean rebuild and sign-off, release 2.0
+     - +0.535
+     - 0
+     - +0.104
+     - 0
+     - 0 (deck)
+     - 67,927
+     - 16_release_2_0
+   * - R4
+     - 0b91394
+     - release bars on the layout of S11
+     - +0.535
+     - 0
+     - +0.104
+     - 0
+     - 0 (deck)
+     - 67,927
+     - 16_release_2_0
 
 Partial runs P1 to P4 (``--only`` runs of the bench and the mutants) are
-listed in ``07_mutants_and_bench.rst``, and run M1 (``--only mutants`` at
+listed in ``07_mutants_and_bench.rst``, and P5 and P6 (``--record`` runs
+that renewed ``signoff.csv`` for F10 and F11) in ``15_power_revision.rst``, and run M1 (``--only mutants`` at
 patience 30) in ``11_release_1_1.rst``. Runs E1 to E5 are ECO runs on the
 routed layout of F09, judged by the flow's extracted timing; E2 to E4 are
 listed in ``12_eco1.rst``. The flow's slacks of E1 and E5 are those of its
@@ -267,6 +318,8 @@ own extraction, not sign-off's. Release 1.2's own checks (run C1)
 and hand-off runs (H4 for ECO 1, H5 for the released design) are listed
 in ``13_release_1_2.rst``.
 
-The layout picture ``layout.png`` is of run F08, drawn by
-``scripts/draw_layout.tcl``, and ``layout_eco1.png`` is of run E5.
-Release 1.2 drew both again from its own layouts, byte for byte the same.
+The layout picture ``layout.png`` is of run S11's layout (release 2.0),
+drawn by ``scripts/draw_layout.tcl``; release 1.2's picture, of run F08,
+and ECO 1's, of run E5, are kept in that release's commit. Release 2.0's
+own checks (run C2) and hand-off (run H6) are listed in
+``16_release_2_0.rst``.
