@@ -119,3 +119,10 @@ earlier releases stand: the hand-off check waives eleven func ports, the
 ghost-tap case depends on the model's solver values, the reset tests'
 offsets are set for 12 lanes, the silent case runs one seed, and the
 solver's negative clamp is not covered.
+
+4 Landing checks
+================
+
+``make ci``, called by ``.ci/run`` in a clean clone of the commit titled
+"Release 2.0" with an empty HOME, gave 8 passed and 0 failed in 918 s
+(03:21 to 03:37 UTC, with nothing else running).
