@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 12.5,
-      "target_ns": 12.5
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "smp_clk",
@@ -75,18 +75,18 @@
     "timescale": "1ns/1ps",
     "seconds": 25,
     "plusargs": [
-      "+test=workload +seed=1 +verilator+error+limit+100",
-      "+test=pn420 +seed=2 +verilator+error+limit+100",
-      "+test=modes +seed=3 +verilator+error+limit+100",
-      "+test=registers +seed=4 +verilator+error+limit+100",
-      "+test=counters +seed=5 +verilator+error+limit+100",
-      "+test=reset_core +seed=6 +verilator+error+limit+100",
-      "+test=reset_smp +seed=7 +verilator+error+limit+100",
-      "+test=reset_reg +seed=8 +verilator+error+limit+100",
-      "+test=reset_phase +seed=9 +verilator+error+limit+100",
-      "+test=reset_all +seed=10 +verilator+error+limit+100",
-      "+test=r1_r2 +seed=11 +verilator+error+limit+100",
-      "+test=r9_carry255,ghost +seed=12 +verilator+error+limit+100"
+      "+test=workload +seed=1 +period_ns=10 +verilator+error+limit+100",
+      "+test=pn420 +seed=2 +period_ns=10 +verilator+error+limit+100",
+      "+test=modes +seed=3 +period_ns=10 +verilator+error+limit+100",
+      "+test=registers +seed=4 +period_ns=10 +verilator+error+limit+100",
+      "+test=counters +seed=5 +period_ns=10 +verilator+error+limit+100",
+      "+test=reset_core +seed=6 +period_ns=10 +verilator+error+limit+100",
+      "+test=reset_smp +seed=7 +period_ns=10 +verilator+error+limit+100",
+      "+test=reset_reg +seed=8 +period_ns=10 +verilator+error+limit+100",
+      "+test=reset_phase +seed=9 +period_ns=10 +verilator+error+limit+100",
+      "+test=reset_all +seed=10 +period_ns=10 +verilator+error+limit+100",
+      "+test=r1_r2 +seed=11 +period_ns=10 +verilator+error+limit+100",
+      "+test=r9_carry255,ghost +seed=12 +period_ns=10 +verilator+error+limit+100"
     ]
   },
   "spec": "doc/plan.rst",

@@ -13,18 +13,18 @@ if {$sdc_mode ni {func shift}} {
     error "orris_ce.sdc: unknown mode $sdc_mode"
 }
 
-set max_delay 12.5
+set max_delay 10.0
 
 # ============================================================================
 # Clocks
 # ============================================================================
 
 if {$sdc_mode eq "func"} {
-    create_clock -name core_clk -period 12.500 [get_ports core_clk]
+    create_clock -name core_clk -period 10.000 [get_ports core_clk]
     create_clock -name smp_clk  -period 33.069 [get_ports smp_clk]
     create_clock -name reg_clk  -period 40.000 [get_ports reg_clk]
 
-    set_clock_uncertainty -setup 0.375 [get_clocks core_clk]
+    set_clock_uncertainty -setup 0.300 [get_clocks core_clk]
     set_clock_uncertainty -setup 0.992 [get_clocks smp_clk]
     set_clock_uncertainty -setup 1.200 [get_clocks reg_clk]
 } else {
@@ -191,13 +191,15 @@ if {$sdc_mode eq "func"} {
 
     # The scan chains pass between clock domains at a few links. The scan
     # enable is held low here, but the scan flops' SCD checks do not depend
-    # on it, so every path into a scan input is bounded like a crossing, to
-    # one core period with no hold check. Shift mode times these links in
-    # one domain, hold included.
+    # on it, so every link from a register into a scan input is bounded like
+    # a crossing, to one core period with no hold check. The scan inputs
+    # keep their port budget against core_clk instead, because the bound
+    # ignores the capture clock's latency but not the port's arrival after
+    # the tree. Shift mode times these links in one domain, hold included.
     set scan_data [get_pins -quiet -hierarchical */SCD]
     if {[llength $scan_data] > 0} {
-        set_max_delay $max_delay -ignore_clock_latency -to $scan_data
-        set_false_path -hold -to $scan_data
+        set_max_delay $max_delay -ignore_clock_latency -from [all_registers] -to $scan_data
+        set_false_path -hold -from [all_registers] -to $scan_data
     }
 }
 

@@ -20,7 +20,7 @@ clocked by the rising edge of its clock.
 ==================  ====  =====  =========  ==================================================
 Port                Dir   Width  Clock      Function
 ==================  ====  =====  =========  ==================================================
-``core_clk``        in    1                 core clock, 80 MHz
+``core_clk``        in    1                 core clock, 100 MHz
 ``smp_clk``         in    1                 sample clock, 30.24 MHz
 ``reg_clk``         in    1                 register clock, 25 MHz
 ``core_rst_n``      in    1      async      core reset, active low

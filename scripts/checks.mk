@@ -144,7 +144,7 @@ gate-timing:
 .PHONY: gate-timing-selftest
 gate-timing-selftest:
 	@mkdir -p $(CHECKS_BUILD)/gate_timing_selftest
-	sed 's/-name core_clk -period 12.500/-name core_clk -period 4.000/' $(SDC_FILE) \
+	sed 's/-name core_clk -period 10.000/-name core_clk -period 4.000/' $(SDC_FILE) \
 	    > $(CHECKS_BUILD)/gate_timing_selftest/fast.sdc
 	@if $(CHECKS_MAKE) gate-timing SDC_FILE=$(CHECKS_BUILD)/gate_timing_selftest/fast.sdc \
 	        CHECKS_BUILD=$(CHECKS_BUILD)/gate_timing_selftest > $(CHECKS_BUILD)/gate_timing_selftest.log 2>&1; then \

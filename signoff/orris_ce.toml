@@ -27,6 +27,23 @@ name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef   = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+# ---------------------------------------------------------------- 80 MHz use
+# The runs whose behaviour depends on the ratio of the clocks, repeated at
+# the 12.5 ns core clock of the 80 MHz grade. The command adds the 10 ns
+# period after these arguments, and the bench takes the first one given.
+[[extra_bench]]
+top       = "tb_orris_ce"
+files     = ["tb/tb_orris_ce.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+period_ns=12.5 +test=workload +seed=21 +verilator+error+limit+100",
+             "+period_ns=12.5 +test=registers +seed=24 +verilator+error+limit+100",
+             "+period_ns=12.5 +test=reset_core +seed=26 +verilator+error+limit+100",
+             "+period_ns=12.5 +test=reset_smp +seed=27 +verilator+error+limit+100",
+             "+period_ns=12.5 +test=reset_reg +seed=28 +verilator+error+limit+100",
+             "+period_ns=12.5 +test=reset_phase +seed=29 +verilator+error+limit+100",
+             "+period_ns=12.5 +test=reset_all +seed=30 +verilator+error+limit+100"]
+
 # ---------------------------------------------------------------- files
 [files]
 synth = "build/synth/orris_ce.synth.v"
