@@ -213,6 +213,11 @@ if {$sdc_mode eq "func"} {
 # instead, and keeps every other net well inside the cells' 1.5 ns.
 set_max_transition 0.5 [current_design]
 
+# Every pin of the clock trees, gates and muxes included, at the slow
+# corner. The tree builder aims at 0.19 ns on register clock pins, so this
+# limit binds the nets above the leaves.
+set_max_transition -clock_path 0.45 [all_clocks]
+
 # ============================================================================
 # Derates
 # ============================================================================

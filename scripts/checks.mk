@@ -224,6 +224,9 @@ own-checks-selftest:
 	$(EXPECT_FAIL) clock-slew 'clock-slew FAIL [1-9][0-9]* of [0-9]+ mode and corner pairs over the limit, 0 not finished' \
 	    $(SELFTEST) own-checks-clock-slew CLOCK_SLEW_DEF=$(CHECK_CASES)/tiny.def \
 	    CLOCK_SLEW_SDC=$(CHECK_CASES)/clock_limit.sdc CLOCK_SLEW_SPEF=$(CHECK_CASES)/tiny.spef || status=1; \
+	$(EXPECT_FAIL) clock-slew-unlimited 'clock-slew FAIL no clock-path transition limit to judge' \
+	    $(SELFTEST) own-checks-clock-slew CLOCK_SLEW_DEF=$(CHECK_CASES)/tiny.def \
+	    CLOCK_SLEW_SDC=$(CHECK_CASES)/clock_unlimited.sdc CLOCK_SLEW_SPEF=$(CHECK_CASES)/tiny.spef || status=1; \
 	$(EXPECT_FAIL) scan-shift 'scan-shift FAIL .* [1-9][0-9]* mismatches' \
 	    $(SELFTEST) own-checks-scan-shift SCAN_DEF=$(CHECK_CASES)/scan_bad.def || status=1; \
 	$(EXPECT_FAIL) four-state 'four-state FAIL RTL: [1-9][0-9]* unknown' \

@@ -36,8 +36,8 @@ while [ -n "$pending" ]; do
     done
 done
 if ! grep -n -H -e 'clock_path' $files > "$out/sdc_scan.txt"; then
-    echo "clock-slew PASS no clock-path transition limit: none of$files mentions -clock_path"
-    exit 0
+    echo "clock-slew FAIL no clock-path transition limit to judge: none of$files mentions -clock_path"
+    exit 1
 fi
 echo "clock-path limits in the SDC:"
 sed 's/^/  /' "$out/sdc_scan.txt"
@@ -89,7 +89,7 @@ if [ $over -gt 0 ] || [ $unfinished -gt 0 ]; then
     exit 1
 fi
 if [ $measured -eq 0 ]; then
-    echo "clock-slew PASS no mode sets a clock-path transition limit once the SDC is read"
-    exit 0
+    echo "clock-slew FAIL no mode sets a clock-path transition limit once the SDC is read"
+    exit 1
 fi
 echo "clock-slew PASS every clock-tree pin within the limit in $measured mode and corner pairs"

@@ -60,8 +60,8 @@ foreach sdc [setting SDC_FILES] {
     read_sdc [readable $sdc]
 }
 if {[dict size $limits] == 0} {
-    puts "  $mode $corner: no clock-path limit in this mode"
-    exit 0
+    puts "  $mode $corner: FAIL no clock-path limit in this mode"
+    exit 1
 }
 
 # ---------------------------------------------------------------- parasitics
