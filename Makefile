@@ -130,6 +130,36 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb scripts/draw_layout.tcl
 	    || { tail -n 20 $(FLOW_BUILD)/logs/$*.picture.log; exit 1; }
 	@echo "picture $@"
 
+# Clock tree of a stage: structure, levels, gates and latency at ss, and a
+# picture of its nets. The parasitics are sign-off's where they exist.
+TREE_STAGE ?= 10_eco
+TREE_SPEF  ?= $(wildcard build/signoff/orris_ce/parasitics/ss_100C_1v60.spef)
+
+.PHONY: tree-report tree-picture endpoint-record
+tree-report: $(FLOW_BUILD)/$(TREE_STAGE).odb
+	FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(SDC_FILE) DONT_USE_FILE=$(DONT_USE_FILE) \
+	TREE_STAGE=$(TREE_STAGE) TREE_SPEF_MAX=$(TREE_SPEF) \
+	    $(LAYOUT_RUN) scripts/clock/tree_report.tcl > $(FLOW_BUILD)/logs/$(TREE_STAGE).tree.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/logs/$(TREE_STAGE).tree.log; exit 1; }
+	@grep '^tree ' $(FLOW_BUILD)/logs/$(TREE_STAGE).tree.log
+
+tree-picture: $(FLOW_BUILD)/$(TREE_STAGE).odb scripts/clock/draw_tree.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/$(TREE_STAGE).def \
+	LAYOUT_PNG=$(FLOW_BUILD)/$(TREE_STAGE).tree.png SRAM_LEF_DIR=$(FLOW_BUILD)/views \
+	    $(OPENROAD) -exit scripts/clock/draw_tree.tcl > $(FLOW_BUILD)/logs/$(TREE_STAGE).tree_picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/logs/$(TREE_STAGE).tree_picture.log; exit 1; }
+	@echo "picture $(FLOW_BUILD)/$(TREE_STAGE).tree.png"
+
+# Setup endpoints of a stage by path group and unit, at ss in both modes
+RECORD_STAGE ?= 7_cts_tree
+
+endpoint-record: $(FLOW_BUILD)/7_cts.odb
+	FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(SDC_FILE) DONT_USE_FILE=$(DONT_USE_FILE) \
+	RECORD_STAGE=$(RECORD_STAGE) \
+	    $(LAYOUT_RUN) scripts/timing/endpoint_record.tcl > $(FLOW_BUILD)/logs/$(RECORD_STAGE).endpoints.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/logs/$(RECORD_STAGE).endpoints.log; exit 1; }
+	@sed -n '/^record /,$$p' $(FLOW_BUILD)/logs/$(RECORD_STAGE).endpoints.log | grep -v '^\[\|^read \|^wrote '
+
 check-floorplan: $(FLOW_BUILD)/$(LAYOUT_STAGE).odb
 	FLOW_BUILD=$(FLOW_BUILD) LAYOUT_DEF=$(FLOW_BUILD)/$(LAYOUT_STAGE).def \
 	    $(OPENROAD) -exit scripts/check_floorplan.tcl

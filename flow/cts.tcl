@@ -36,6 +36,9 @@ report_clock_latency > [stage_report 7_cts latency]
 puts "after the tree:"
 report_scene_slacks
 
+# The tree before any repair, for the endpoint record
+write_db $build_dir/7_cts_tree.odb
+
 # ---------------------------------------------------------------- setup repair
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
