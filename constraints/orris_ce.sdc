@@ -216,7 +216,7 @@ set_max_transition 0.5 [current_design]
 # Every pin of the clock trees, gates and muxes included, at the slow
 # corner. The tree builder aims at 0.19 ns on register clock pins, so this
 # limit binds the nets above the leaves.
-set_max_transition -clock_path 0.45 [all_clocks]
+set_max_transition -clock_path 0.40 [all_clocks]
 
 # ============================================================================
 # Derates
