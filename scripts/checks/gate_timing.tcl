@@ -22,6 +22,29 @@ foreach sdc [setting SDC_FILES] {
 read_spef [readable [setting CORNER_SPEF]]
 
 # ---------------------------------------------------------------- groups
+# Read data is followed through the buffers that the repair puts on a net,
+# so that the register behind each one is timed too. Antenna diodes on a
+# net have no timing arc, and are counted apart.
+set diodes 0
+
+proc read_loads {net} {
+    set found {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_property [get_cells -of_objects $load] ref_name]
+        if {[string match sky130_fd_sc_hd__diode_* $cell]} {
+            incr ::diodes
+            continue
+        }
+        lappend found $load
+        if {[regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} $cell]} {
+            foreach out [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+                lappend found {*}[read_loads [get_nets -of_objects $out]]
+            }
+        }
+    }
+    return $found
+}
+
 set gates  {}
 set macros {}
 set reads  {}
@@ -35,8 +58,9 @@ foreach inst [get_cells *] {
             if {[regexp {^(csb|web|addr|din|wmask)} $name]} {
                 lappend macros $pin
             } elseif {[regexp {^dout} $name]} {
-                foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-                    lappend reads $load
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net ne ""} {
+                    lappend reads {*}[read_loads $net]
                 }
             }
         }
@@ -78,8 +102,16 @@ foreach group {gates macros reads} label {"clock-gate enables" "SRAM inputs" "SR
     if {$slack < 0} {
         set failed 1
     }
-    puts [format "gate-timing %-4s %s %s %s: %d of %d pins timed, worst %s slack %+.3f ns at %s" \
-        $verdict $mode $corner $label $timed [llength $pins] \
+    if {$timed < [llength $pins]} {
+        set verdict FAIL
+        set failed 1
+    }
+    set note ""
+    if {$group eq "reads"} {
+        set note ", $diodes antenna diodes without a timing arc"
+    }
+    puts [format "gate-timing %-4s %s %s %s: %d of %d pins timed%s, worst %s slack %+.3f ns at %s" \
+        $verdict $mode $corner $label $timed [llength $pins] $note \
         [expr {$role eq "max" ? "setup" : "hold"}] $slack $where]
 }
 exit $failed
