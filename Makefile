@@ -160,6 +160,12 @@ endpoint-record: $(FLOW_BUILD)/7_cts.odb
 	    || { tail -n 20 $(FLOW_BUILD)/logs/$(RECORD_STAGE).endpoints.log; exit 1; }
 	@sed -n '/^record /,$$p' $(FLOW_BUILD)/logs/$(RECORD_STAGE).endpoints.log | grep -v '^\[\|^read \|^wrote '
 
+# Power of the same layout at the 80 MHz use's 12.5 ns, for the integration
+# notes; its own folder, since a run empties the one it writes
+.PHONY: power-80mhz
+power-80mhz: $(FLOW_BUILD)/10_eco.gds
+	signoff run signoff/orris_ce_80mhz.toml --only power --out build/signoff/orris_ce_80mhz
+
 check-floorplan: $(FLOW_BUILD)/$(LAYOUT_STAGE).odb
 	FLOW_BUILD=$(FLOW_BUILD) LAYOUT_DEF=$(FLOW_BUILD)/$(LAYOUT_STAGE).def \
 	    $(OPENROAD) -exit scripts/check_floorplan.tcl

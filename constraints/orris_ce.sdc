@@ -15,16 +15,25 @@ if {$sdc_mode ni {func shift}} {
 
 set max_delay 10.0
 
+# The core clock of the 100 MHz grade. Only the power run of the 80 MHz
+# use sets CORE_PERIOD, to 12.5 ns, on the same layout.
+set core_period 10.000
+if {[info exists ::CORE_PERIOD] && $::CORE_PERIOD ne ""} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+    set core_period $::env(CORE_PERIOD)
+}
+
 # ============================================================================
 # Clocks
 # ============================================================================
 
 if {$sdc_mode eq "func"} {
-    create_clock -name core_clk -period 10.000 [get_ports core_clk]
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
     create_clock -name smp_clk  -period 33.069 [get_ports smp_clk]
     create_clock -name reg_clk  -period 40.000 [get_ports reg_clk]
 
-    set_clock_uncertainty -setup 0.300 [get_clocks core_clk]
+    set_clock_uncertainty -setup [format %.3f [expr {0.03 * $core_period}]] [get_clocks core_clk]
     set_clock_uncertainty -setup 0.992 [get_clocks smp_clk]
     set_clock_uncertainty -setup 1.200 [get_clocks reg_clk]
 } else {

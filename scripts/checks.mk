@@ -139,14 +139,12 @@ gate-timing:
 	done; \
 	if [ $$status -eq 0 ]; then echo "gate-timing PASS"; else echo "gate-timing FAIL"; fi; exit $$status
 
-# The report on a copy of the SDC whose core clock runs at 4 ns, which must
+# The report with the core clock at 4 ns, which must
 # fail on the clock-gate enables
 .PHONY: gate-timing-selftest
 gate-timing-selftest:
 	@mkdir -p $(CHECKS_BUILD)/gate_timing_selftest
-	sed 's/-name core_clk -period 10.000/-name core_clk -period 4.000/' $(SDC_FILE) \
-	    > $(CHECKS_BUILD)/gate_timing_selftest/fast.sdc
-	@if $(CHECKS_MAKE) gate-timing SDC_FILE=$(CHECKS_BUILD)/gate_timing_selftest/fast.sdc \
+	@if CORE_PERIOD=4.000 $(CHECKS_MAKE) gate-timing \
 	        CHECKS_BUILD=$(CHECKS_BUILD)/gate_timing_selftest > $(CHECKS_BUILD)/gate_timing_selftest.log 2>&1; then \
 	    echo "gate-timing selftest FAIL: the report passed at 4 ns"; exit 1; fi
 	@grep '^gate-timing FAIL func ss_100C_1v60 clock-gate enables\|^gate-timing FAIL$$' $(CHECKS_BUILD)/gate_timing_selftest.log
