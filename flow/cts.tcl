@@ -21,6 +21,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -righ
 # follows core_clk through the scan arm of both clock multiplexers too, so
 # the smp and reg trees are balanced against the core tree, which keeps the
 # skew between them small in shift mode.
+set_max_transition -clock_path $clock_build_slew [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -library $clock_library -buf_list $clock_buffers \
     -root_buf $clock_root_cell -max_skew $clock_max_skew -max_slew $clock_max_slew \

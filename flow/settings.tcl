@@ -109,6 +109,11 @@ set clock_max_skew  0.20
 # Slew at the register clock pins, slow corner. The typical corner, where
 # 150 ps is the limit, reads about 0.7 times the slow corner's slew.
 set clock_max_slew  0.19
+# The tree is built to 90% of the SDC's 0.40 ns clock-path limit, because
+# the builder's estimate read up to 3 ps under sign-off's extraction on the
+# trunk at a full 0.40 ns, and up to 20% under the routed slew on heavily
+# loaded nets at 0.45 ns
+set clock_build_slew 0.36
 
 # ---------------------------------------------------------------- repair
 set setup_margin    0.0
