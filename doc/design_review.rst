@@ -14,7 +14,12 @@ of the plan, in which the cases were found by reading alone and each was
 then run against the design as it stands. Rows C1 to C14 come from a review
 of the power revision's clock structure (release 2.0), by a reviewer who had
 only the requirements and the changed sections of the specification
-(sections 5, 9.1 and 11.3).
+(sections 5, 9.1 and 11.3). Rows G1 to G5 come from the review of the
+100 MHz grade's plan, before its work began, against the requirements and
+release 2.0's records. Rows D1 to D12 come from a review of the 100 MHz
+grade's changes (sections 6, 9 and 11 of the specification, the RTL and
+the constraints) by a reviewer who had only the requirements and those
+sections.
 
 Bench runs are named after their plusargs (``test=workload`` and so on) and
 are listed in the design description (``design.json``). Own scripts are
@@ -256,3 +261,129 @@ The findings of both reviews are listed in the following table.
      - The gate is the kit's cell model in RTL and netlist alike.
      - Sign-off gatesim (the bench on the synthesized and final netlists);
        unit test ``sram_gated``.
+   * - G1
+     - Power at 10 ns. The workload plays frames in real time, so only
+       what is clocked in every cycle grows with the clock. Release 2.0's
+       netlist is about 70 mW at 10 ns, and one register level of ungated
+       flip-flops on the named multipliers (about 460 at 6 µW) would take
+       it over 72 mW.
+     - high
+     - A power budget at 10 ns in section 11.4 before any RTL change. No
+       pipeline stage was added, because the layout meets 10 ns without
+       one, and the ring gates add no flip-flop.
+     - Sign-off power on the workload at 10 ns, runs P7 and S13; the
+       budget's table in section 11.4.
+   * - G2
+     - A first record at placement has ideal clocks, and a path at +0.5
+       ns there can end near −0.4 ns after the tree.
+     - medium
+     - The record was taken at the tree stage with propagated clocks,
+       before and after its repair, with recovery and removal.
+     - ``make endpoint-record``, runs F12, F13 and F17 in the record of
+       timing at 10 ns.
+   * - G3
+     - The margin at 12 lanes is 255 cycles under the 39,000 rule, so one
+       more cycle in a division costs about 350 cycles over that rule.
+     - medium
+     - Each change costed in cycles before the RTL; none adds a cycle, so
+       12 lanes stay.
+     - Bench ``test=workload`` at 10 ns (38,746 cycles) and the extra
+       bench's workload at 12.5 ns (38,745 cycles).
+   * - G4
+     - An extra bench counts for coverage and mutants but not at a
+       release, and twelve runs repeated at 12.5 ns would double the
+       bench time.
+     - medium
+     - Only the workload, the register run and the five reset runs are
+       repeated at 12.5 ns.
+     - Sign-off coverage and mutants with the extra bench (run M2); bench
+       and CI times in the release record.
+   * - G5
+     - The tree baseline of 964 buffers is the working layout F10's, and
+       the stream leaves 4.1 ns, not 4.4 ns.
+     - low
+     - The baseline was measured on release 2.0's final layout, and 4.1
+       ns is stated in section 9.1.
+     - ``make tree-report`` on run S11's layout, section 1 of the record
+       of timing at 10 ns.
+   * - D1
+     - The SRAM read data has 5.0 ns after the falling edge at 10 ns
+       instead of 6.25 ns, and the plan gave it no budget, no target at
+       the SRAM clock pins and no named measurement.
+     - high
+     - Section 9.5 gives the read budget, counts the 14 SRAM clock pins
+       in the latency and skew targets, marks every read slack as an
+       estimate, and names the fallback stage.
+     - ``make gate-timing`` at ss and ff on the final layout, every read-
+       data load timed; sign-off slack.
+   * - D2
+     - The clock-path limit had no named measurement at each corner and
+       mode.
+     - medium
+     - Section 9.5 names the own clock-slew check, which reads every tree
+       pin at ss, tt and ff in both modes and fails where one is over.
+     - ``make own-checks-clock-slew`` in ``make signoff``; its self-test
+       fails on a 1 ps limit and on an SDC without a limit.
+   * - D3
+     - If sign-off's 150 ps at tt covered every clock pin, a pin at 0.40
+       ns at ss (about 0.27 ns at tt) would fail it.
+     - medium
+     - Sign-off's 150 ps holds the register clock pins, which the builder
+       keeps at 0.19 ns at ss. Section 9.5 says so.
+     - Sign-off clocks check (clock-pin slew at tt).
+   * - D4
+     - The power at 10 ns was a scaled estimate with 1.1 mW of headroom,
+       and the new gates put the ring's distribution above the gates.
+     - medium
+     - Power measured at 10 ns on each candidate layout. The budget is
+       marked as an estimate.
+     - Sign-off power with its goal of 72 mW, runs P7 and S13.
+   * - D5
+     - A port path gets no credit for a shared clock path, so 5% of the
+       latency comes off the stream's 4.1 ns.
+     - low
+     - Section 9.5 gives about 3.7 ns after the derate and the spread.
+     - Sign-off port budgets (slack, output and input groups) and port
+       skew.
+   * - D6
+     - A chain head on another clock than ``core_clk`` would be timed
+       from ``scan_in`` between unrelated clocks in ``func``.
+     - low
+     - The stitch puts the other domains in the middle of the last chain,
+       so every head and tail is a ``core_clk`` flip-flop.
+     - ``flow/scan_stitch.tcl`` (its chain list, ``scan_chains.txt``);
+       sign-off slack in ``func``.
+   * - D7
+     - The exception counts of section 9.4 describe release 2.0's
+       constraints.
+     - low
+     - The counts are said to be release 2.0's, and the release record
+       gives the command's count of excepted endpoints at 10 ns.
+     - Sign-off exceptions and record (figure ``excepted_endpoints``).
+   * - D8
+     - Section 6 gave frame lengths at 80 MHz only.
+     - low
+     - Section 6.2 gives 55,500 and 62,500 cycles at 10 ns.
+     - Specification, section 6.2.
+   * - D9
+     - 254 cycles allow six or seven extra pipeline cycles, not six.
+     - note
+     - Corrected in section 6.2.
+     - Specification, section 6.2.
+   * - D10
+     - A skew target of 0.45 ns lets release 2.0's 0.44 ns grow.
+     - note
+     - The target is 0.44 ns.
+     - ``make tree-report`` on the final layout.
+   * - D11
+     - With ``scan_en`` high the removed hold arms act in the RTL, so a
+       proof that frees ``scan_en`` would see the banks load.
+     - note
+     - Section 11.3 says so. The project's proofs hold ``scan_en`` at 0,
+       as sign-off's equivalence does.
+     - ``make formal``; sign-off equiv (compared with ``scan_en`` = 0).
+   * - D12
+     - The 8.8 ns left for data is a derated figure.
+     - note
+     - Section 9.5 gives about 8.4 ns of underated delay.
+     - Specification, section 9.5.

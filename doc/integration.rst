@@ -252,15 +252,17 @@ Ports                              Input         Output        Clock
 every port, shift                  10.0 ns       10.0 ns       core_clk
 =================================  ============  ============  ==========
 
-In func the paths from the resets and from the scan inputs are bounded in
-another way. Each is held to one core period (12.5 ns) with the clock
-latency ignored, and has no hold check, as for a crossing. A Liberty view cannot ignore the
-latency that its arcs contain, so for these eleven ports the view is
-optimistic by about the internal clock latency (up to 4.64 ns at the slow
-corner for ``core_rst_n``). The top level must therefore bound them with
-its own constraints, as asynchronous inputs that reach the block within
-the same 12.5 ns, and should not rely on the view's recovery and setup
-arcs for them.
+In func the paths from the three resets are bounded in another way. Each
+is held to one core period (10.0 ns) with the clock latency ignored, and
+has no hold check, as for a crossing. A Liberty view cannot ignore the
+latency that its arcs contain, so for these three ports the view is
+optimistic by about the internal clock latency (about 4.1 ns at the slow
+corner). The top level must therefore bound them with its own
+constraints, as asynchronous inputs that reach the block within the same
+10.0 ns, and should not rely on the view's recovery arcs for them. From
+release 3.0 the scan inputs keep their port budget of 5.0 ns against
+``core_clk`` in func, with setup and hold, like any other clocked input,
+and their view arcs can be used as they stand.
 
 Run S3 met every budget. Its sign-off slack was +0.727 ns setup (func, ss)
 and +0.112 ns hold (ff) over the block, and +22.25 ns setup in shift.
