@@ -307,6 +307,126 @@ without taps, fill and decap.
      - 0 (deck)
      - 67,927
      - 16_release_2_0
+   * - F12
+     - 1d3188e
+     - release 2.0's netlist at 10 ns, to the tree and its repair
+     - +0.283 (estimate)
+     - 0
+     - +0.128
+     - not run
+     - not run
+     - not counted
+     - 17_timing_at_10ns
+   * - F13
+     - 1d3188e
+     - release 2.0's RTL synthesized for 10 ns, to the tree
+     - +0.305 (estimate)
+     - 0
+     - +0.123
+     - not run
+     - not run
+     - 65,519 placed
+     - 17_timing_at_10ns
+   * - F14
+     - 379d7d2
+     - ring in eight gates, routed
+     - +0.076
+     - 0
+     - +0.118
+     - 0
+     - 0 (router)
+     - not counted
+     - 17_timing_at_10ns
+   * - F15
+     - 18d2f43
+     - F14, clock-path limit 0.30 ns, to the tree
+     - +0.502 (estimate)
+     - 0
+     - +0.120
+     - not run
+     - not run
+     - not counted
+     - 17_timing_at_10ns
+   * - F16
+     - 18d2f43
+     - F14, clock-path limit 0.45 ns, routed
+     - +0.217
+     - 0
+     - +0.112
+     - 0
+     - 0 (router)
+     - not counted
+     - 17_timing_at_10ns
+   * - F17
+     - 8f062ce
+     - F14, clock-path limit 0.40 ns, routed
+     - +0.229
+     - 0
+     - +0.122
+     - 0
+     - 0 (router)
+     - 80,845
+     - 17_timing_at_10ns
+   * - S12
+     - 8f062ce
+     - sign-off of F17 without DRC and LVS
+     - +0.462
+     - 0
+     - +0.095
+     - 0
+     - not run
+     - 80,845
+     - 17_timing_at_10ns
+   * - F18
+     - 18d2f43
+     - F16, tree built on the extraction rules, routed
+     - +0.195
+     - 0
+     - +0.107
+     - 0
+     - 0 (router)
+     - not counted
+     - 17_timing_at_10ns
+   * - F19
+     - 4abee91
+     - F17, tree built to 0.36 ns, routed
+     - +0.000 after ECO
+     - 0
+     - +0.118
+     - 0
+     - 0 (router)
+     - 76,469
+     - 17_timing_at_10ns
+   * - F20
+     - 8f062ce
+     - F17, tree built to 0.38 ns, routed
+     - +0.162
+     - 0
+     - +0.111
+     - 0
+     - 0 (router)
+     - not counted
+     - 17_timing_at_10ns
+   * - F21
+     - 8f062ce
+     - F20, clock wires buffered beyond 700 µm, routed
+     - +0.079
+     - 0
+     - +0.118
+     - 0
+     - 0 (router)
+     - not counted
+     - 17_timing_at_10ns
+   * - F22
+     - 8f062ce
+     - F17, clock wires buffered beyond 700 µm, routed
+     - +0.006 after ECO
+     - 0
+     - +0.120
+     - 0
+     - 0 (router)
+     - not counted
+     - 17_timing_at_10ns
 
 Partial runs P1 to P4 (``--only`` runs of the bench and the mutants) are
 listed in ``07_mutants_and_bench.rst``, and P5 and P6 (``--record`` runs
@@ -317,6 +437,18 @@ listed in ``12_eco1.rst``. The flow's slacks of E1 and E5 are those of its
 own extraction, not sign-off's. Release 1.2's own checks (run C1)
 and hand-off runs (H4 for ECO 1, H5 for the released design) are listed
 in ``13_release_1_2.rst``.
+
+Runs F12 to F22 are the 100 MHz grade's working runs, judged by the
+flow's slack (the estimate at the tree stage, or its own extraction once
+routed; ECO marks a layout that the closing stage repaired). Run S12 is a
+sign-off run of F17 without DRC and LVS, and runs P7 to P10 and M2 are
+partial runs of the same grade: P7 the power of F14 (68.91 mW), P8 the
+power of F17 at 12.5 ns (65.98 mW), P9 the parasitics, slack, clocks,
+electrical and power of F19 (69.94 mW) on its own worktree, P10 the
+sign-off of F19 without DRC, LVS, mutants and the gate-level runs, which
+renewed ``signoff.csv``, and M2 the coverage and mutants of the 10 ns RTL
+with the 12.5 ns extra bench. Synthesis trials Y1 to Y3 are in
+``17_timing_at_10ns.rst``.
 
 The layout picture ``layout.png`` is of run S11's layout (release 2.0),
 drawn by ``scripts/draw_layout.tcl``; release 1.2's picture, of run F08,
