@@ -20,19 +20,21 @@ set standalone::groups {
     scan  {pins {*/SCD}}
 }
 
-# A bound on the block's own pins that the ports alone can state as well:
-# the Liberty view leaves out exceptions with -to, so the scan-data bound is
-# repeated from the scan inputs, which reach nothing but scan data pins.
-set standalone::port_forms {
-    scan {scan_in[*]}
-}
+# A bound on the block's own pins that the ports alone can state as well.
+# None is left: the scan-data bound starts at registers, and the scan
+# inputs keep their port budget.
+set standalone::port_forms {}
+
+# Groups whose bound runs from every register to the group's pins, which
+# write_sdc spells out register by register
+set standalone::from_registers {scan}
 
 set standalone::reasons {
     reset "Resets are asserted asynchronously and released through the synchronizer of their own domain, so each reset input is bounded to one core period and has no hold check."
     held  "A held word of the register or mode crossing is loaded before its request level leaves and stays still until the far side has answered, so its paths to the far clock are bounded to one core period and have no hold check."
     fifo  "A word of the sample FIFO is written before the Gray pointer that exposes it crosses, and stays still until the pointer returns, so its paths to the read clock are bounded to one core period and have no hold check."
     sync  "The first stage of each two-flop synchronizer takes a signal from another clock or a remote reset, so the path into it is bounded to one core period and has no hold check."
-    scan  "The scan chains pass between clock domains at a few links and the scan data pins are checked whatever the scan enable, so every path into a scan data pin is bounded like a crossing. Shift mode times these links in one domain, hold included. The bound is also stated from the scan inputs, which reach only scan data pins, because the Liberty view keeps no exception given by its end points."
+    scan  "The scan chains pass between clock domains at a few links and the scan data pins are checked whatever the scan enable, so every link from a register into a scan data pin is bounded like a crossing. Shift mode times these links in one domain, hold included. The scan inputs keep their port budget against core_clk, so the bound starts at registers and the Liberty view needs none."
     case_scan_mode "Functional mode holds scan_mode low, so the clock and reset multiplexers pass the functional clocks and the synchronized resets."
     case_scan_en   "Functional mode holds scan_en low, so scan paths are not timed here."
     case_shift     "Shift mode drives the smp and reg trees from core_clk and bypasses the reset synchronizers, so every flip-flop is in one domain. The scan enable stays free, so that shift and capture paths are both timed."
@@ -257,14 +259,33 @@ proc write_standalone_sdc {mode corner out_file} {
         set head [lindex [split $command "\["] 0]
         regsub -all {\s+} [string trim $head] " " head
         regsub { -(from|to|through)$} $head "" head
-        if {[regexp -all { -(from|to|through) } $command] != 1} {
-            standalone::fail "an exception with more than one point list: [string range $command 0 120]"
-        }
         set value ""
         set last [lindex [split $command] end]
         if {[string is double -strict $last]} {
             set value $last
             set command [string trimright [string range $command 0 end-[string length $last]]]
+        }
+
+        # A bound from every register to a group's pins keeps its -from as
+        # all_registers; any other form with two point lists stops here
+        if {[regexp -all { -(from|to|through) } $command] != 1} {
+            if {![regexp {^(.*) -from (.*) -to (.*)$} $command -> head from_text to_text]
+                    || [regexp { -through } $command]} {
+                standalone::fail "an exception with more than one point list: [string range $command 0 120]"
+            }
+            regsub -all {\s+} [string trim $head] " " head
+            set to_objects [standalone::objects $to_text]
+            set groups [lsort -unique [lmap object $to_objects {standalone::group_of {*}$object}]]
+            set from_kinds [lsort -unique [lmap object [standalone::objects $from_text] {lindex $object 0}]]
+            set register_count [llength [all_registers]]
+            set from_count [llength [standalone::objects $from_text]]
+            if {[llength $groups] != 1 || [lindex $groups 0] ni $standalone::from_registers
+                    || $from_kinds ne "cells" || $from_count != $register_count} {
+                standalone::fail "an exception from $from_count of $register_count registers to $groups: [string range $command 0 120]"
+            }
+            set names [lsort -dictionary [lmap object $to_objects {lindex $object 1}]]
+            dict lappend blocks [lindex $groups 0] [list $head registers_to $value [lindex [lindex $to_objects 0] 0] $names]
+            continue
         }
         if {![regexp { -(from|to|through) (.*)$} $command -> side list_text]} {
             standalone::fail "unparsed exception: [string range $command 0 120]"
@@ -322,7 +343,11 @@ proc write_standalone_sdc {mode corner out_file} {
             }
             set variable [dict get $lists [list $kind $names]]
             puts $out "if {\[llength \$$variable\] > 0} {"
-            puts $out "    $head -$side \$$variable$tail"
+            if {$side eq "registers_to"} {
+                puts $out "    $head -from \[all_registers\] -to \$$variable$tail"
+            } else {
+                puts $out "    $head -$side \$$variable$tail"
+            }
             puts $out "}"
         }
     }
