@@ -8,13 +8,17 @@ Orris-CE integration notes
 Orris-CE is delivered as one hard block, ``orris_ce``, in sky130 HD with its
 seven SRAM macros inside. Its ports and their behaviour are given in the
 document Orris-CE interface, and its function in the Orris-CE specification.
-This note gives what chip integration needs beyond those. The power of
-section 4.2 and the changes of section 10 are release 2.0's (runs S11 and
-H6). The other figures come from the final layout of run S3 (release 1.0),
-its sign-off run or the hand-off check on it, and were not measured again
-on release 2.0's layout, whose outline, pins and grid are the same and
-whose hand-off check passed (run H6). The design is not signed off, as the
-README states.
+This note gives what chip integration needs beyond those. Release 3.0 is
+the 100 MHz grade: ``core_clk`` runs at 10.0 ns, and every other clock,
+every port budget and every latency in core cycles are those of the 80 MHz
+releases, so the block also serves the 80 MHz use at 12.5 ns. The power of
+section 4.2, the clock latencies of section 5, the port timing of section
+7 and the changes of section 10 are release 3.0's (runs S13, H7 and P11).
+The other figures come from the final layout of run S3 (release 1.0), its
+sign-off run or the hand-off check on it, and were not measured again on
+later layouts, whose outline, pins and grid are the same and whose
+hand-off checks passed. The design is not signed off, as the README
+states.
 
 2 Views
 =======
@@ -154,33 +158,41 @@ the block.
 ---------
 
 The power on the workload (the testbench's ``workload`` run, activity
-recorded by the sign-off run) is given below for release 2.0. The kit gives
-no power view of the SRAMs beyond their typical Liberty, so 5 mW is assumed
-for each of the seven macros on top of it, which is the assumption of the
-sign-off limits. The typical row is the sign-off figure of run S11. The
-slow and fast rows were computed with OpenROAD's ``report_power`` on the
-routed netlist, the corner's SPEF and the activity of run S11
-(``scripts/handoff/corner_power.tcl``, run H6), and the SRAM figure there
+recorded by the sign-off run) is given below for release 3.0 at 10 ns. The
+workload plays frames in real time, so the clock sets only the power of
+what is clocked in every cycle. The kit gives no power view of the SRAMs
+beyond their typical Liberty, so 5 mW is assumed for each of the seven
+macros on top of it, which is the assumption of the sign-off limits. The
+typical row is the sign-off figure of run S13. The slow and fast rows were
+computed with OpenROAD's ``report_power`` on the routed netlist, the
+corner's SPEF and the activity of run S13
+(``scripts/handoff/corner_power.tcl``, run H7), and the SRAM figure there
 is the typical one at every corner, because no other exists.
 
 =============  ==============  ===============  ==========  ===================================
 Corner         Standard cells  SRAMs            Total       Source
 =============  ==============  ===============  ==========  ===================================
-ss_100C_1v60   23.94 mW        36.84 mW         60.78 mW    report_power, activity of run S11
-tt_025C_1v80   28.96 mW        36.86 mW         65.83 mW    sign-off, run S11
-ff_n40C_1v95   33.05 mW        36.84 mW         69.89 mW    report_power, activity of run S11
+ss_100C_1v60   27.25 mW        36.84 mW         64.09 mW    report_power, activity of run S13
+tt_025C_1v80   33.08 mW        36.86 mW         69.94 mW    sign-off, run S13
+ff_n40C_1v95   37.71 mW        36.84 mW         74.55 mW    report_power, activity of run S13
 =============  ==============  ===============  ==========  ===================================
 
-At the typical corner the same computation gave 29.07 mW for the standard
-cells against the sign-off's 28.96 mW.
+The power at the two periods, both on the typical corner and the same
+layout, is listed below. The 12.5 ns figure is a run of the sign-off
+command's power check with the core clock and the workload at 12.5 ns
+(``make power-80mhz``, run P11).
 
-In release 2.0 every SRAM port's clock runs only in the cycles in which the
-port is selected, so the SRAMs' Liberty power fell from 24.4 mW to 1.9 mW,
-and the block draws 65.8 mW at tt where release 1.2 drew 89.9 mW. Of the
-sign-off figure, the clock tree and its gates take 11.50 mW, the flip-flops
-13.33 mW and the logic 4.14 mW.
+================================  ===========  =============
+Part                              10 ns (S13)  12.5 ns (P11)
+================================  ===========  =============
+Clock tree, gates and root muxes  13.56 mW     11.27 mW
+Flip-flops                        15.49 mW     13.33 mW
+Logic                             4.04 mW      4.03 mW
+SRAMs, Liberty and assumed        36.86 mW     36.86 mW
+Total                             69.94 mW     65.50 mW
+================================  ===========  =============
 
-The static IR drop of run S11 at that power is 0.488 mV (0.027%) on the
+The static IR drop of run S13 at that power is 0.488 mV (0.027%) on the
 worse rail, against the specification's 3% per rail (run S3 of release 1.0
 had 0.823 mV on ``VDD``, worst at ``u_gram``, and 0.762 mV on ``VSS``). The
 analysis feeds every met5 strap at its pins. The drop of the top level's
@@ -198,15 +210,16 @@ flip-flop at 20 MHz.
 ==============  ===========  ========================  ===========================================
 Clock           Frequency    Setup, hold uncertainty   Mean latency to the registers, ss / tt / ff
 ==============  ===========  ========================  ===========================================
-``core_clk``    80 MHz       0.375 ns, 0.05 ns         4.355 / 2.426 / 1.620 ns
-``smp_clk``     30.24 MHz    0.992 ns, 0.05 ns         3.105 / 1.709 / 1.141 ns
-``reg_clk``     25 MHz       1.2 ns, 0.05 ns           1.488 / 0.805 / 0.536 ns
-``core_clk``,   20 MHz       1.5 ns, 0.05 ns           4.347 / 2.421 / 1.616 ns
+``core_clk``    100 MHz      0.30 ns, 0.05 ns          4.109 / 2.288 / 1.529 ns
+``smp_clk``     30.24 MHz    0.992 ns, 0.05 ns         2.632 / 1.456 / 0.977 ns
+``reg_clk``     25 MHz       1.2 ns, 0.05 ns           1.446 / 0.801 / 0.534 ns
+``core_clk``,   20 MHz       1.5 ns, 0.05 ns           4.102 / 2.284 / 1.526 ns
 shift
 ==============  ===========  ========================  ===========================================
 
-The latencies are those of run S3's sign-off, from the clock pin to the
-mean arrival at the flip-flops. Each Liberty view contains its mode's
+The latencies are those of run S13's sign-off, from the clock pin to the
+mean arrival at the flip-flops. The same block runs ``core_clk`` at
+12.5 ns for the 80 MHz use, with the same latencies. Each Liberty view contains its mode's
 latency in its arcs.
 A top level that balances its own flip-flops against the block's should
 place them at these latencies.
@@ -264,8 +277,9 @@ release 3.0 the scan inputs keep their port budget of 5.0 ns against
 ``core_clk`` in func, with setup and hold, like any other clocked input,
 and their view arcs can be used as they stand.
 
-Run S3 met every budget. Its sign-off slack was +0.727 ns setup (func, ss)
-and +0.112 ns hold (ff) over the block, and +22.25 ns setup in shift.
+Run S13 met every budget. Its sign-off slack was +0.196 ns setup (func,
+ss) and +0.122 ns hold (ff) over the block, and +22.125 ns setup and
++0.089 ns hold in shift.
 
 7.1 Scan shift
 --------------
@@ -408,36 +422,37 @@ register clock trees are then driven from ``core_clk``, and shift runs at
 chain ends on a flip-flop with a reset, so ``scan_out`` is known after reset
 in func. In func both test inputs must be held low.
 
-10 Changes from release 1.2
+10 Changes from release 2.0
 ===========================
 
-Release 2.0 is a revision of the RTL. LAMBDA is clamped at 0xFEFF, where
-releases 1.0 and 1.1 clamped it at 0xFF00, so that for every value the
-register can hold a steady tap settles to exactly x and a vanished path
-settles to 0 (the Orris-CE specification, section 3.10). Release 1.2 made
-the same change on the routed layout of release 1.1. The differences seen by
-a top level are listed below.
+Release 3.0 is the 100 MHz grade of the same function. The differences
+seen by a top level are listed below.
 
-========================================  =====================================
-Item                                      Release 2.0 against releases 1.0, 1.1
-========================================  =====================================
-LAMBDA write above the clamp              stored as 0xFEFF (before, values
-                                          above 0xFF00 as 0xFF00)
-LAMBDA read after writing 0xFF00-0xFFFF   0x0000_FEFF (before, 0x0000_FF00)
-LAMBDA reset value                        0x0000_F000, unchanged
-Ports                                     unchanged
-========================================  =====================================
+========================================  ==========================================
+Item                                      Release 3.0 against release 2.0
+========================================  ==========================================
+``core_clk``                              10.0 ns, setup uncertainty 0.30 ns (before
+                                          12.5 ns and 0.375 ns); 12.5 ns still served
+Crossing bound inside the block           10.0 ns (before 12.5 ns)
+Port budgets in ns                        unchanged; the stream keeps 5.6 ns outside
+Latencies in core cycles                  unchanged; worst frame 38,746 cycles at
+                                          10 ns, 38,745 at 12.5 ns
+Frame length at 10 ns                     55,500 cycles (PN420), 62,500 (PN945)
+Scan inputs in func                       timed against ``core_clk`` (before bounded
+                                          like the resets)
+Clock gates on the scan enable            82 (before 75)
+Ports, registers, outline, pins, grid     unchanged
+========================================  ==========================================
 
-Software that writes 0xFF00 keeps working, and reads back 0xFEFF.
+The layout is new, so the hand-off views of section 2 replace those of
+every earlier release, and a top level must time again with them. A top
+that runs the block at 12.5 ns uses the same views with its own clock,
+since the views hold delays, not the period.
 
-The revision also gates the clock of each SRAM port by its chip select and
-gates three register banks by their own enables (the Orris-CE
-specification, sections 5, 9.1 and 11.3). A top level sees this only as
-lower power (section 4.2) and as 17 more clock gates on the scan enable,
-whose pins and timing are unchanged in kind. A word held on an SRAM read
-output is lost during scan shift, as before. The layout is new, so the
-hand-off views of section 2 replace those of every earlier release, and a
-top level must time again with them.
+Release 2.0 clamped LAMBDA at 0xFEFF, where releases 1.0 and 1.1 clamped it
+at 0xFF00, and gated the clock of each SRAM port by its chip select and
+three register banks by their own enables. A word held on an SRAM read
+output is lost during scan shift, as before.
 
 11 Estimates
 ============

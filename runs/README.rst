@@ -380,9 +380,9 @@ without taps, fill and decap.
    * - F18
      - 18d2f43
      - F16, tree built on the extraction rules, routed
-     - +0.195
+     - +0.179
      - 0
-     - +0.107
+     - +0.129
      - 0
      - 0 (router)
      - not counted
@@ -392,7 +392,7 @@ without taps, fill and decap.
      - F17, tree built to 0.36 ns, routed
      - +0.000 after ECO
      - 0
-     - +0.118
+     - +0.127
      - 0
      - 0 (router)
      - 76,469
@@ -402,7 +402,7 @@ without taps, fill and decap.
      - F17, tree built to 0.38 ns, routed
      - +0.162
      - 0
-     - +0.111
+     - +0.108
      - 0
      - 0 (router)
      - not counted
@@ -412,7 +412,7 @@ without taps, fill and decap.
      - F20, clock wires buffered beyond 700 µm, routed
      - +0.079
      - 0
-     - +0.118
+     - +0.108
      - 0
      - 0 (router)
      - not counted
@@ -422,11 +422,31 @@ without taps, fill and decap.
      - F17, clock wires buffered beyond 700 µm, routed
      - +0.006 after ECO
      - 0
-     - +0.120
+     - +0.123
      - 0
      - 0 (router)
      - not counted
      - 17_timing_at_10ns
+   * - S13
+     - 5c4dece
+     - clean rebuild and sign-off, release 3.0
+     - +0.196
+     - 0
+     - +0.089
+     - 0
+     - 0 (deck)
+     - 76,469
+     - 18_release_3_0
+   * - R5
+     - e367d40
+     - release bars on the same layout
+     - +0.196
+     - 0
+     - +0.089
+     - 0
+     - 0 (deck)
+     - 76,469
+     - 18_release_3_0
 
 Partial runs P1 to P4 (``--only`` runs of the bench and the mutants) are
 listed in ``07_mutants_and_bench.rst``, and P5 and P6 (``--record`` runs
@@ -450,8 +470,11 @@ renewed ``signoff.csv``, and M2 the coverage and mutants of the 10 ns RTL
 with the 12.5 ns extra bench. Synthesis trials Y1 to Y3 are in
 ``17_timing_at_10ns.rst``.
 
-The layout picture ``layout.png`` is of run S11's layout (release 2.0),
-drawn by ``scripts/draw_layout.tcl``; release 1.2's picture, of run F08,
-and ECO 1's, of run E5, are kept in that release's commit. Release 2.0's
-own checks (run C2) and hand-off (run H6) are listed in
-``16_release_2_0.rst``.
+The layout picture ``layout.png`` is of run S13's layout (release 3.0),
+drawn by ``scripts/draw_layout.tcl``, and ``tree.png`` shows its clock
+tree (``scripts/clock/draw_tree.tcl``). Release 2.0's picture, of run
+S11, is kept in that release's commit, and release 1.2's, of run F08, and
+ECO 1's, of run E5, in release 1.2's. Release 2.0's own checks (run C2)
+and hand-off (run H6) are listed in ``16_release_2_0.rst``, and release
+3.0's (runs C4, H7 and the 12.5 ns power run P11) in
+``18_release_3_0.rst``.
