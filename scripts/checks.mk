@@ -26,6 +26,9 @@ CHECK_VIEWS     = TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" MACRO_LEFS="$(MA
 PLACED_DEF     ?= $(CHECKS_FLOW)/6_place_detail.def
 FINAL_DEF      ?= $(CHECKS_FLOW)/10_eco.def
 
+# List of the spares that a metal-only change used, empty where none was made
+ECO_SPARES     ?=
+
 # ---------------------------------------------------------------- targets
 OWN_CHECKS := utilization hold-buffers withdrawn cell-count spares unloaded scan-enable clock-slew \
               scan-shift four-state
@@ -100,7 +103,8 @@ unit-sizes:
 
 # ---------------------------------------------------------------- spare cells
 # Count against the function cells, the mix of every group, a group with an
-# SRAM buffer along each long macro edge, and the reach of the groups
+# SRAM buffer along each long macro edge, and the reach of the groups.
+# With ECO_SPARES, the used spares on their listed nets.
 SPARES_DEF         ?= $(FINAL_DEF)
 SPARE_MIN_PCT      ?= 1
 SPARE_MAX_PCT      ?= 2
@@ -114,15 +118,17 @@ own-checks-spares:
 	SPARE_MAX_PCT=$(SPARE_MAX_PCT) SPARE_EDGE_DEPTH=$(SPARE_EDGE_DEPTH) \
 	SPARE_MACRO_HALO=$(SPARE_MACRO_HALO) SPARE_REACH=$(SPARE_REACH) \
 	SPARE_CLOCK_PORT=core_clk SCAN_ENABLE_PORT=scan_en SPARE_RESET_DRIVER=$(SPARE_RESET_DRIVER) \
+	ECO_SPARES="$(ECO_SPARES)" \
 	    $(CHECK_RUN) spares $(CHECKS_BUILD)/spares.log $(CHECK_TIMEOUT) \
 	    $(OPENROAD) -no_splash -exit $(CHECKS_DIR)/spare_cells.tcl
 
 # ---------------------------------------------------------------- unloaded cells
+# With ECO_SPARES, the cells that the change freed are set aside
 UNLOADED_DEF  ?= $(FINAL_DEF)
 UNLOADED_LIST ?= 20
 
 own-checks-unloaded:
-	@$(CHECK_VIEWS) CHECK_DEF="$(UNLOADED_DEF)" UNLOADED_LIST=$(UNLOADED_LIST) \
+	@$(CHECK_VIEWS) CHECK_DEF="$(UNLOADED_DEF)" UNLOADED_LIST=$(UNLOADED_LIST) ECO_SPARES="$(ECO_SPARES)" \
 	    $(CHECK_RUN) unloaded $(CHECKS_BUILD)/unloaded.log $(CHECK_TIMEOUT) \
 	    $(OPENROAD) -no_splash -exit $(CHECKS_DIR)/unloaded.tcl
 

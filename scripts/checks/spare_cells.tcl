@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] spare_list.tcl]
 
 set min_pct      [setting SPARE_MIN_PCT]
 set max_pct      [setting SPARE_MAX_PCT]
@@ -12,6 +13,12 @@ set reach_limit  [setting SPARE_REACH]
 set clock_port   [setting SPARE_CLOCK_PORT]
 set enable_port  [setting SCAN_ENABLE_PORT]
 set reset_driver [setting SPARE_RESET_DRIVER]
+set list_path    [spare_list_path]
+set changed      [expr {$list_path ne ""}]
+set used         [dict create]
+if {$changed} {
+    set used [dict get [load_spare_list spares $list_path] used]
+}
 set block        [read_layout]
 set dbu          [$block getDbUnitsPerMicron]
 
@@ -43,7 +50,15 @@ set edge_roles {
 }
 set all_roles [dict merge $group_roles $edge_roles]
 
+proc clean_name {name} {
+    string map {\\ {}} $name
+}
+
 # ---------------------------------------------------------------- cells
+# A listed cell is used only where it is a spare of its listed group
+set used_cells   [dict create]
+set found        [dict create]
+set not_spares   {}
 set function_x   {}
 set function_y   {}
 set function_insts {}
@@ -56,6 +71,18 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set spare [spare_name [$inst getName]]
+    set name  [clean_name [$inst getName]]
+    if {[dict exists $used $name]} {
+        dict set found $name 1
+        set listed_group [lindex [dict get $used $name] 0]
+        if {$spare eq ""} {
+            lappend not_spares "  list $name: [[$inst getMaster] getName] is not a spare cell"
+        } elseif {[lindex $spare 0] ne $listed_group} {
+            lappend not_spares "  list $name: a spare of group g[lindex $spare 0], listed in g$listed_group"
+        } else {
+            dict set used_cells $name $inst
+        }
+    }
     if {$spare ne ""} {
         lassign $spare group role
         incr spare_cells
@@ -70,6 +97,11 @@ foreach inst [$block getInsts] {
         lappend function_insts $inst
     }
 }
+foreach name [dict keys $used] {
+    if {![dict exists $found $name]} {
+        lappend not_spares "  list $name: no such instance"
+    }
+}
 set function_cells [llength $function_insts]
 if {$function_cells == 0 || $spare_cells == 0} {
     puts "spares FAIL $function_cells function cells and $spare_cells spare cells in [setting CHECK_DEF]"
@@ -81,10 +113,6 @@ if {$unplaced > 0} {
 }
 
 # ---------------------------------------------------------------- sources
-proc clean_name {name} {
-    string map {\\ {}} $name
-}
-
 # Walks back from a net through buffers and inverters to a port or to the
 # first other cell, and returns {port NAME inverted}, {cell NAME inverted}
 # or {fault TEXT}
@@ -164,13 +192,49 @@ proc is_open {iterm} {
     expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}
 }
 
+# Walks back from a clock net through buffers and inverters, and tells
+# whether the spare clock gate drives it
+proc behind_spare_gate {net} {
+    for {set hops 0} {$net ne "NULL" && $hops < 100} {incr hops} {
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[pin_direction $iterm] eq "OUTPUT"} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+        if {[llength $drivers] != 1} {
+            return 0
+        }
+        set inst [lindex $drivers 0]
+        if {[clean_name [$inst getName]] eq "spare_clock_gate"} {
+            return 1
+        }
+        if {![regexp {__(buf|clkbuf|bufbuf|inv|clkinv|bufinv)_\d+$} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
 # ---------------------------------------------------------------- mix
+# With a list, an unused spare that is connected as if used is also
+# counted as in use but not listed
 set faults     {}
 set bad_groups [dict create]
+set unlisted   [dict create]
+set tie_nets   [dict create]
+set gated      [expr {$changed && [$block findInst spare_clock_gate] ne "NULL"}]
 proc fault {group text} {
     global faults bad_groups
     lappend faults "  mix spare_g$group: $text"
     dict set bad_groups $group 1
+}
+proc in_use {group role before} {
+    global faults changed unlisted
+    if {$changed && [llength $faults] > $before} {
+        dict set unlisted spare_g${group}_$role 1
+    }
 }
 
 set centres [dict create]
@@ -211,12 +275,14 @@ dict for {group members} $groups {
     }
     set high [[dict get $roles tie] findITerm HI]
     set high [expr {$high eq "NULL" ? "NULL" : [$high getNet]}]
+    dict set tie_nets $group [list $low $high]
 
     # Tied inputs and open outputs
     dict for {role inst} $roles {
-        if {$role in {tie flop}} {
+        if {$role in {tie flop} || [dict exists $used_cells spare_g${group}_$role]} {
             continue
         }
+        set before [llength $faults]
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             switch -- [pin_direction $iterm] {
@@ -236,11 +302,13 @@ dict for {group members} $groups {
                 }
             }
         }
+        in_use $group $role $before
     }
 
     # Flip-flop on the core's clock, scan enable and reset, D tied
-    if {[dict exists $roles flop]} {
+    if {[dict exists $roles flop] && ![dict exists $used_cells spare_g${group}_flop]} {
         set flop [dict get $roles flop]
+        set before [llength $faults]
         set expected [list \
             CLK     [list port $clock_port 0] \
             SCE     [list port $enable_port 0] \
@@ -261,6 +329,56 @@ dict for {group members} $groups {
         if {$scan_in eq "NULL" || [lindex [source_of [$scan_in getNet]] 0] eq "fault" \
                 || $output eq "NULL" || [is_open $output]} {
             fault $group "flop is not on a scan chain (SCD or Q open)"
+        }
+        set clock [$flop findITerm CLK]
+        if {$gated && ($clock eq "NULL" || ![behind_spare_gate [$clock getNet]])} {
+            fault $group "flop CLK is not behind spare_clock_gate"
+        }
+        in_use $group flop $before
+    }
+}
+
+# ---------------------------------------------------------------- used spares
+# Every signal pin of a used spare on exactly its listed net. An input
+# left on its group's tie and a flip-flop left on the spare clock are
+# counted apart.
+set used_faults [dict create wrong {} tied {} clocked {}]
+set used_lines  {}
+proc used_fault {kind name text} {
+    global used_faults used_lines
+    dict lappend used_faults $kind $name
+    lappend used_lines "  used $name: $text"
+}
+dict for {name inst} $used_cells {
+    lassign [dict get $used $name] group -> pins
+    lassign [spare_name $name] -> role
+    lassign [expr {[dict exists $tie_nets $group] ? [dict get $tie_nets $group] : {NULL NULL}}] low high
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+        if {[pin_direction $iterm] eq "supply"} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set actual [expr {$net eq "NULL" ? "" : [clean_name [$net getName]]}]
+        if {![dict exists $pins $pin]} {
+            used_fault wrong $name "$pin is not in the list"
+            continue
+        }
+        set listed [dict get $pins $pin]
+        if {$actual eq $listed} {
+            if {$role eq "flop" && $pin eq "CLK" && [behind_spare_gate $net]} {
+                used_fault clocked $name "CLK is on the spare clock ($actual)"
+            }
+        } elseif {$net ne "NULL" && ($net eq $low || $net eq $high) && [pin_direction $iterm] eq "INPUT"} {
+            used_fault tied $name "$pin is still on the tie net $actual, listed on $listed"
+        } else {
+            used_fault wrong $name "$pin is on [expr {$actual eq {} ? {no net} : "net $actual"}], listed on $listed"
+        }
+    }
+    foreach pin [dict keys $pins] {
+        if {[$master findMTerm $pin] eq "NULL"} {
+            used_fault wrong $name "$pin is listed, but [$master getName] has no such pin"
         }
     }
 }
@@ -391,6 +509,15 @@ if {[llength $faults] > 10} {
 foreach line [lrange $missed_edges 0 9] {
     puts $line
 }
+foreach line [lrange [concat $used_lines $not_spares] 0 9] {
+    puts $line
+}
+if {[llength $used_lines] + [llength $not_spares] > 10} {
+    puts "  used: [expr {[llength $used_lines] + [llength $not_spares] - 10}] more faults"
+}
+foreach name [lrange [dict keys $unlisted] 0 9] {
+    puts "  unlisted $name is in use, but not in the list"
+}
 puts [format "  reach %.1f um from %s (%s) at (%.1f, %.1f) um to %s, %d function cells beyond %s um" \
     $worst_um [clean_name [$worst_inst getName]] [[$worst_inst getMaster] getName] \
     [expr {[lindex $function_x $worst_index] / $dbu}] [expr {[lindex $function_y $worst_index] / $dbu}] \
@@ -401,9 +528,16 @@ set share [expr {100.0 * $spare_cells / $function_cells}]
 set count_met [expr {$share >= $min_pct && $share <= $max_pct}]
 set reach_met [expr {$worst_um <= $reach_limit}]
 set met [expr {$count_met && [dict size $bad_groups] == 0 && [llength $missed_edges] == 0 && $reach_met}]
+set change ""
+if {$changed} {
+    set met [expr {$met && [llength $used_lines] == 0 && [llength $not_spares] == 0}]
+    set counts [lmap kind {wrong tied clocked} {llength [lsort -unique [dict get $used_faults $kind]]}]
+    set change [format ", %d used spares checked (%d on a wrong net, %d still on a tie, %d on the spare clock), %d unlisted spares in use, %d listed cells not spares of their group" \
+        [dict size $used_cells] {*}$counts [dict size $unlisted] [llength $not_spares]]
+}
 puts [format "spares %s %d spare cells in %d groups, %.2f%% of %d function cells %s %s%% to %s%%, %d of %d groups with a wrong mix (%d faults), %d of %d macro edges without an SRAM buffer group, reach %.1f um %s the limit of %s um" \
     [expr {$met ? "PASS" : "FAIL"}] $spare_cells [dict size $groups] $share $function_cells \
     [expr {$count_met ? "within" : "outside"}] $min_pct $max_pct \
     [dict size $bad_groups] [dict size $groups] [llength $faults] [llength $missed_edges] $edges \
-    $worst_um [expr {$reach_met ? "within" : "over"}] $reach_limit]
+    $worst_um [expr {$reach_met ? "within" : "over"}] $reach_limit]$change
 exit [expr {!$met}]

@@ -3,9 +3,19 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] spare_list.tcl]
 
-set listed [setting UNLOADED_LIST]
-set block  [read_layout]
+set listed    [setting UNLOADED_LIST]
+set list_path [spare_list_path]
+set changed   [expr {$list_path ne ""}]
+set used      [dict create]
+set freed     [dict create]
+if {$changed} {
+    set change [load_spare_list unloaded $list_path]
+    set used   [dict get $change used]
+    set freed  [dict get $change freed]
+}
+set block     [read_layout]
 
 proc clean_name {name} {
     string map {\\ {}} $name
@@ -90,13 +100,29 @@ proc unit_path {inst} {
 # ---------------------------------------------------------------- offenders
 # Ties and antenna diodes have no load by design, and neither have the
 # buffers that the router's antenna repair puts on a long net in place of
-# diodes (antload<N>), which are counted apart
+# diodes (antload<N>), which are counted apart. A change's list adds the
+# cells that it freed, set aside where they drive no load, and its used
+# spares, which are judged as function cells.
 set checked 0
 set offenders {}
 set antenna_loads 0
+set freed_cells {}
+set stale {}
+set found [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![is_function_cell $inst] || [regexp {__(conb|diode)_\d+$} $master]} {
+    set name   [clean_name [$inst getName]]
+    if {[dict exists $freed $name]} {
+        dict set found $name 1
+        if {[drives_load $inst]} {
+            lappend stale "  stale $name ($master) is listed as freed, but drives a load"
+        } else {
+            lappend freed_cells $inst
+        }
+        continue
+    }
+    set used_spare [expr {[dict exists $used $name] && [is_spare $inst]}]
+    if {!([is_function_cell $inst] || $used_spare) || [regexp {__(conb|diode)_\d+$} $master]} {
         continue
     }
     if {[regexp {^antload\d+$} [clean_name [$inst getName]]] && [regexp {__buf_\d+$} $master]
@@ -107,6 +133,11 @@ foreach inst [$block getInsts] {
     incr checked
     if {![drives_load $inst]} {
         lappend offenders $inst
+    }
+}
+foreach name [dict keys $freed] {
+    if {![dict exists $found $name]} {
+        lappend stale "  stale $name is listed as freed, but is not in the layout"
     }
 }
 if {$checked == 0} {
@@ -122,9 +153,25 @@ if {[llength $offenders] > $listed} {
     puts "  [expr {[llength $offenders] - $listed}] more not listed"
 }
 
+if {$changed} {
+    foreach inst [lrange $freed_cells 0 [expr {$listed - 1}]] {
+        set name [clean_name [$inst getName]]
+        puts [format "  freed %-42s %-28s %s" $name [[$inst getMaster] getName] [dict get $freed $name]]
+    }
+    foreach line [lrange $stale 0 [expr {$listed - 1}]] {
+        puts $line
+    }
+}
+
 # ---------------------------------------------------------------- verdict
-set met [expr {[llength $offenders] == 0}]
+set met [expr {[llength $offenders] == 0 && [llength $stale] == 0}]
 puts "  antenna load buffers of the router, set aside: $antenna_loads"
+if {$changed} {
+    puts "  cells freed by the change, set aside: [llength $freed_cells]"
+    puts [format "unloaded %s %d of %d function cells and used spares drive no load (ties, antenna diodes and load buffers, unused spares, fill, tap and decap aside), %d freed cells set aside, %d freed entries stale" \
+        [expr {$met ? "PASS" : "FAIL"}] [llength $offenders] $checked [llength $freed_cells] [llength $stale]]
+    exit [expr {!$met}]
+}
 puts [format "unloaded %s %d of %d function cells drive no load (ties, antenna diodes and load buffers, spares, fill, tap and decap aside)" \
     [expr {$met ? "PASS" : "FAIL"}] [llength $offenders] $checked]
 exit [expr {!$met}]
