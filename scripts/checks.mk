@@ -10,6 +10,7 @@ CHECKS_FLOW     = $(or $(FLOW_BUILD),build/flow)
 CHECKS_DIR     := scripts/checks
 CHECK_RUN      := $(SHELL) $(CHECKS_DIR)/run_check.sh
 EXPECT_FAIL    := $(SHELL) $(CHECKS_DIR)/expect_fail.sh
+EXPECT_PASS    := $(SHELL) $(CHECKS_DIR)/expect_pass.sh
 CHECK_CASES    := tests/cases/checks
 OPENROAD       ?= openroad
 VERILATOR      ?= verilator
@@ -237,8 +238,11 @@ own-checks-four-state: $(filter $(FOUR_STATE_OUT)/%,$(FOUR_STATE_NETLISTS))
 	exit $$status
 
 # ---------------------------------------------------------------- self-test
-# Each check on its bad input must fail with its own verdict line
-SELFTEST = $(CHECKS_MAKE) CHECKS_BUILD=$(CHECKS_BUILD)/selftest
+# Each check on its bad input must fail with its own verdict line, and the
+# spare and unloaded checks must pass on the small change with its list.
+# ECO_SPARES is cleared, so that a list given to make reaches no case.
+SELFTEST = $(CHECKS_MAKE) CHECKS_BUILD=$(CHECKS_BUILD)/selftest ECO_SPARES=
+ECO_CASE = SPARES_DEF=$(CHECK_CASES)/spares_eco.def UNLOADED_DEF=$(CHECK_CASES)/spares_eco.def ECO_SPARES=$(CHECK_CASES)
 
 own-checks-selftest:
 	@status=0; \
@@ -263,6 +267,24 @@ own-checks-selftest:
 	    $(SELFTEST) own-checks-spares SPARES_DEF=$(CHECK_CASES)/spares_dense.def || status=1; \
 	$(EXPECT_FAIL) unloaded 'unloaded FAIL 2 of 6 function cells drive no load' \
 	    $(SELFTEST) own-checks-unloaded UNLOADED_DEF=$(CHECK_CASES)/unloaded_bad.def || status=1; \
+	$(EXPECT_PASS) spares-eco 'spares PASS .* 3 used spares checked \(0 on a wrong net, 0 still on a tie, 0 on the spare clock\), 0 unlisted spares in use, 0 listed cells' \
+	    $(SELFTEST) own-checks-spares $(ECO_CASE)/spares_eco_good.txt || status=1; \
+	$(EXPECT_PASS) unloaded-eco 'unloaded PASS 0 of [0-9]+ function cells and used spares .*, 1 freed cells set aside, 0 freed entries stale' \
+	    $(SELFTEST) own-checks-unloaded $(ECO_CASE)/spares_eco_good.txt || status=1; \
+	$(EXPECT_FAIL) spares-eco-unlisted 'spares FAIL .* 1 unlisted spares in use' \
+	    $(SELFTEST) own-checks-spares $(ECO_CASE)/spares_eco_unlisted.txt || status=1; \
+	$(EXPECT_FAIL) spares-eco-tied 'spares FAIL .* 4 used spares checked \([0-9]+ on a wrong net, 1 still on a tie' \
+	    $(SELFTEST) own-checks-spares $(ECO_CASE)/spares_eco_tied.txt || status=1; \
+	$(EXPECT_FAIL) spares-eco-wrong 'spares FAIL .* 3 used spares checked \(1 on a wrong net, 0 still on a tie' \
+	    $(SELFTEST) own-checks-spares $(ECO_CASE)/spares_eco_wrong.txt || status=1; \
+	$(EXPECT_FAIL) spares-eco-foreign 'spares FAIL .* 1 listed cells not spares of their group' \
+	    $(SELFTEST) own-checks-spares $(ECO_CASE)/spares_eco_stale.txt || status=1; \
+	$(EXPECT_FAIL) spares-eco-absent 'spares FAIL cannot read the list of used spares' \
+	    $(SELFTEST) own-checks-spares $(ECO_CASE)/absent.txt || status=1; \
+	$(EXPECT_FAIL) unloaded-eco-unfreed 'unloaded FAIL 1 of [0-9]+ function cells and used spares drive no load' \
+	    $(SELFTEST) own-checks-unloaded $(ECO_CASE)/spares_eco_unlisted.txt || status=1; \
+	$(EXPECT_FAIL) unloaded-eco-stale 'unloaded FAIL 0 of [0-9]+ .* 1 freed entries stale' \
+	    $(SELFTEST) own-checks-unloaded $(ECO_CASE)/spares_eco_stale.txt || status=1; \
 	$(EXPECT_FAIL) scan-enable 'scan-enable FAIL [1-9][0-9]* of [0-9]+ SCE pins' \
 	    $(SELFTEST) own-checks-scan-enable SCAN_ENABLE_DEF=$(CHECK_CASES)/scan_enable_bad.def || status=1; \
 	$(EXPECT_FAIL) clock-slew 'clock-slew FAIL [1-9][0-9]* of [0-9]+ mode and corner pairs over the limit, 0 not finished' \
