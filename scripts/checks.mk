@@ -24,11 +24,15 @@ CELL_MODELS    ?= $(CELL_DIR)/verilog
 CHECK_VIEWS     = TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" MACRO_LEFS="$(MACRO_LEFS)"
 
 # ---------------------------------------------------------------- layouts
-PLACED_DEF     ?= $(CHECKS_FLOW)/6_place_detail.def
+# A metal-only change is judged in a folder of its own (CHECKS_FLOW and
+# FINAL_DEF) against the placement of the release it changes (PLACED_FLOW),
+# with its list of used spares (ECO_SPARES) and its sign-off parasitics
+# (CHECKS_SIGNOFF). ECO_SPARES stays empty where no change was made.
+PLACED_FLOW    ?= $(CHECKS_FLOW)
+PLACED_DEF     ?= $(PLACED_FLOW)/6_place_detail.def
 FINAL_DEF      ?= $(CHECKS_FLOW)/10_eco.def
-
-# List of the spares that a metal-only change used, empty where none was made
 ECO_SPARES     ?=
+CHECKS_SIGNOFF ?= build/signoff/orris_ce
 
 # ---------------------------------------------------------------- targets
 OWN_CHECKS := utilization hold-buffers withdrawn cell-count spares unloaded scan-enable clock-slew \
@@ -72,8 +76,10 @@ own-checks-hold-buffers:
 	    $(OPENROAD) -no_splash -exit $(CHECKS_DIR)/hold_buffers.tcl
 
 # ---------------------------------------------------------------- withdrawn cells
-# Synthesis and every stage of the flow, from the floorplan to the ECO
-WITHDRAWN_NETLISTS ?= $(SYNTH_NETLIST) $(foreach stage,$(STAGES),$(CHECKS_FLOW)/$(stage).def)
+# Synthesis and every stage of the flow, from the floorplan to the ECO,
+# and the final layout where it lies beyond them
+WITHDRAWN_STAGES    = $(foreach stage,$(STAGES),$(PLACED_FLOW)/$(stage).def)
+WITHDRAWN_NETLISTS ?= $(SYNTH_NETLIST) $(WITHDRAWN_STAGES) $(filter-out $(WITHDRAWN_STAGES),$(FINAL_DEF))
 
 own-checks-withdrawn: $(DONT_USE_FILE)
 	@COUNT_WITHDRAWN="$(COUNT_WITHDRAWN)" \
@@ -145,7 +151,7 @@ own-checks-scan-enable:
 # CORNER in the parasitics path is replaced by each corner's name
 CLOCK_SLEW_DEF  ?= $(FINAL_DEF)
 CLOCK_SLEW_SDC  ?= $(SDC_FILE)
-CLOCK_SLEW_SPEF ?= build/signoff/orris_ce/parasitics/CORNER.spef
+CLOCK_SLEW_SPEF ?= $(CHECKS_SIGNOFF)/parasitics/CORNER.spef
 CLOCK_MODES     ?= func shift
 CORNER_LIBS     ?= ss_100C_1v60=$(SLOW_LIB) tt_025C_1v80=$(TYPICAL_LIB) ff_n40C_1v95=$(FAST_LIB)
 
@@ -161,7 +167,7 @@ own-checks-clock-slew:
 # Setup at ss and hold at ff, in func, at the clock-gate enables, the SRAM
 # input pins and the registers of the SRAM read data
 GATE_TIMING_DEF  ?= $(FINAL_DEF)
-GATE_TIMING_SPEF ?= build/signoff/orris_ce/parasitics/CORNER.spef
+GATE_TIMING_SPEF ?= $(CHECKS_SIGNOFF)/parasitics/CORNER.spef
 
 .PHONY: gate-timing
 gate-timing:
