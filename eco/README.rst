@@ -1,0 +1,207 @@
+=====================================
+Orris-CE ECO 2: tracking restart
+=====================================
+
+1 Change
+========
+
+The receiver's control software changes channel by retuning. The tracked
+gains in ``u_gain`` and the prior flags in ``u_prior`` then still describe
+the old channel and bias the first frames of the new one. At LAMBDA 0xFEFF a
+full-scale tap needs about 2,600 frames to fall below one LSB. In release
+3.1 only a core reset clears that state, and it also resets the
+configuration and the counters.
+
+ECO 2 adds a tracking restart. A CTRL write with bit 3 set (write-only,
+reads 0) sets ``restart_pending``, which STATUS bit 4 shows. From then on no
+new window is accepted. The windows already accepted run and stream with the
+old state, and when the sequencer is idle and no bank is in use it clears
+``u_gain`` and ``u_prior`` with the 256-cycle clear that follows a core
+reset. Windows are accepted again one core cycle after the clear ends. The registers, the
+counters and the capture unit's mode keep their values, so the first frame
+after the clear streams what the same window streams after a core reset. ID
+reads 0x4F43_4502 (release 3.1: 0x4F43_4501). The timing in core cycles is
+given in the Orris-CE specification, section 8.4, and the outcome at the
+ports in the Orris-CE interface, sections 4 to 6 and 10.
+
+The released design's files stay as they are, so that make rebuilds its
+database. The change is the patch ``eco2.patch``, which make applies to a
+copy. It was written with ``git diff`` from an edited copy of the release,
+under a banner that ``patch`` and ``git apply`` skip.
+
+2 Contents of the patch
+=======================
+
+The patch changes the files listed below and nothing else.
+
+====================================  ==============================================
+File                                  Change
+====================================  ==============================================
+``rtl/ce_regs.v``                     ``restart_pending``, cleared by
+                                      ``restart_clear`` and by reset, STATUS bit 4,
+                                      ID 0x4F43_4502
+``rtl/ce_sequencer.v``                ``restart_clear`` from IDLE with no bank in
+                                      use, read as S_RESET for that cycle, and
+                                      ``restart_clearing`` for the writer
+``rtl/orris_ce.v``                    writer enabled by ``cfg_enable &
+                                      ~restart_pending & ~restart_clearing``
+``model/orris_model.py``              ``Registers`` (ID, STATUS bit 4, restart
+                                      request), ``Estimator.restart``, frames with
+                                      ``restart`` and ``lost``
+``model/selftest.py``                 the restart clears the tracked state alone
+``model/README.rst``                  the register file and the restart
+``tests/gen_cases.py``                word B bits 25 and 26, new restart case
+``tests/cases/restart.*.hex``         the restart case, 22 frames
+``tests/cases/README.rst``            word B bits 25 and 26, the restart case
+``tb/tb_orris_ce_cases.svh``          ``restart_of`` and ``lost_of``
+``tb/tb_orris_ce_host.svh``           expected ID 0x4F43_4502
+``tb/tb_orris_ce_tests.svh``          the restart test
+``tb/unit/regs_tb.sv``                the restart request, ID 0x4F43_4502
+``tests/formal/sequencer_miter.sv``   new sequencer ports shared by both copies,
+                                      ``restart_clear`` compared
+``tests/unit/tb_datapath.sv``         new sequencer inputs tied to 0
+``tests/unit/tb_smoke.sv``            expected ID 0x4F43_4502
+Orris-CE specification, 2.1, 7        the clear for a restart, CTRL bit 3, ID
+Orris-CE specification, 8.4           the restart, its reason and timing
+Orris-CE interface, 4.2 to 6, 10      CTRL bit 3, STATUS bit 4, ID, acceptance,
+                                      concurrent events, the restart sequence
+====================================  ==============================================
+
+The restart test plays the restart case and writes the restart at idle,
+during an estimate, with the stream stalled by ``eq_ready`` low (where a
+window that arrives meanwhile must be neither accepted nor dropped), while a
+window is written, twice during an estimate (one clear), twice at idle (two
+clears), with enable 0, eight samples before a window so that its first
+sample falls in the clear, in the clear after a core reset (two clears),
+and before a core reset and a sample reset. After each it checks STATUS
+with bits 1 and 4, the length of the clear in core cycles, every
+configuration register, ID, FRAMES, DROPPED, ABANDONED and LATENCY, and the
+stream of the next frame against the model's words. The sign-off command
+takes at most twelve bench runs and the release uses twelve, so the copy
+runs the restart test after reset_reg, the shortest run whose next test
+starts from all resets together (``+test=reset_reg,restart``).
+
+3 Make targets
+==============
+
+The targets are defined in ``eco2.mk``, which the top Makefile includes
+with ``-include eco/eco2.mk``. Without that line, both files are named
+(``make -f Makefile -f eco/eco2.mk eco2-src``). They are listed below.
+
+=======================  ================================================================
+Target                   Result
+=======================  ================================================================
+eco2-src                 ``build/eco2/src``: the committed rtl, tb, tests, model, doc and
+                         design.json, patched without fuzz, with the cases regenerated,
+                         and ``build/eco2/design.json`` pointing into the copy with the
+                         restart test after reset_reg
+eco2-restart             the restart test on the patched RTL, which must pass
+eco2-restart-released    the patched testbench and cases on the released RTL, which must
+                         fail with no clear after the first restart write
+eco2-function            sign-off lock, design and bench of the copy
+=======================  ================================================================
+
+eco2-src stops when the patch does not apply cleanly, when the regenerated
+cases differ from those that the patch carries, and when they differ from
+the committed ones in any other case than restart. The first and last
+stops were seen, with a damaged patch and with ``ECO2_CHANGED=ghost``. The
+configuration
+``signoff/orris_ce_eco2.toml`` that eco2-function reads belongs to the
+layout part of the ECO. Its ``[[extra_bench]]`` runs must name the copy's
+testbench, whose expected ID is the new one.
+
+4 Results
+=========
+
+The targets eco2-src, eco2-restart and eco2-restart-released were run in a
+clean clone of release 3.1 with ``build/`` linked to a folder of its own.
+eco2-src printed ``eco2: cases changed by the patch: restart``, and the
+other 14 cases come out byte-identical to the committed files.
+
+On the patched RTL the restart run ends with these lines.
+
+::
+
+    restart: 13 restart writes, each next frame as after a core reset
+    restart: 17 frames streamed, 0 errors, 2302994400
+    BENCH PASS
+    - Verilator: cpu 2.557 s on 1 threads; allocated 8 MB
+
+On the released RTL it stops at the first restart, which starts no clear.
+
+::
+
+    restart at idle: STATUS after the write: register 08 reads 00000000, expected 00000002
+    restart: 2 frames streamed, 1 errors, 189314400
+    BENCH FAIL (1 errors)
+
+The twelve runs of the copy's design description and the seven 12.5 ns
+runs of ``[[extra_bench]]`` were built as sign-off builds the bench and run
+four at a time. Every one passed on the patched RTL. On the released RTL
+the patched testbench fails the runs that read ID, and the restart test
+stops as above. The CPU times are listed below.
+
+======================  ==============  ==================  ===================
+Run                     Patched, CPU    Released RTL        Simulator, patched
+======================  ==============  ==================  ===================
+workload                PASS, 5.08 s    PASS                PASS
+pn420                   PASS, 4.01 s    PASS                PASS
+modes                   PASS, 1.86 s    PASS                PASS
+registers               PASS, 1.40 s    FAIL, ID            PASS
+counters                PASS, 2.32 s    PASS                PASS
+reset_core              PASS, 3.41 s    FAIL, ID            PASS
+reset_smp               PASS, 1.01 s    PASS                PASS
+reset_reg,restart       PASS, 3.84 s    FAIL, ID            PASS
+reset_phase             PASS, 2.16 s    FAIL, ID            PASS
+reset_all               PASS, 0.74 s    FAIL, ID            PASS
+r1_r2                   PASS, 1.90 s    PASS                PASS
+r9_carry255,ghost       PASS, 4.21 s    PASS                PASS
+Twelve runs             31.9 s
+Seven runs at 12.5 ns   all PASS                            six PASS, registers
+                                                            FAIL (section 5)
+======================  ==============  ==================  ===================
+
+The same twelve runs took 28.4 s without the restart test, and the restart
+test takes 2.6 to 4.6 s of CPU time alone (twelve seeds at 10 and 12.5 ns,
+all passing, on a loaded machine). The simulator also passed the restart test on the
+patched RTL and failed it on the released RTL with the same line. The
+restart test failed, each with its own line, on three broken copies of the
+patched RTL: a writer enabled during the clear (a window accepted in it), a
+writer enabled while the restart is pending (a window taken into the
+second bank during a stalled stream), and a request kept across a core
+reset.
+
+The model's self-test passes its 17 checks, and the restart check fails
+when the restart leaves the state alone. On the patched copy every unit
+testbench of ``tb/unit/run_unit.sh`` passes for seeds 1 to 3, the lane
+test ends ``PASS lanes 12 13 16 20 24`` and the smoke test ``PASS smoke
+LANES=12, 1 frames, worst 38742 cycles``. The unit proofs (``make formal``)
+ended ``FORMAL PASS 13 of 13 proofs as expected`` on the patched copy, with
+the miter's new inputs shared by both copies. The miter does not compare
+``restart_clearing``.
+
+5 Open items
+============
+
+A probe of the patched RTL found STATUS.clearing high from cycle C, not
+C + 1, and a window refused in the first idle cycle after the clear
+(C + 259). Both follow from the layout's form of the change (section 6):
+the control reads S_RESET in cycle C, and acceptance is held by a register
+of its own. The specification and the interface were corrected to follow
+the RTL. The restart test cannot see either cycle, because it observes the
+core only through the register port.
+
+The registers test writes CTRL with random data, so bit 3 is set in half of
+those writes. A STATUS read within the following 258 core cycles then reads
+0x0000_0002 where the test expects 0. With the committed seeds it passes
+in the bench runs, but the simulator's random sequence at seed 24 and
+12.5 ns meets it (``random access: register 08 reads 00000002, expected
+00000000``), and so does seed 103 at 10 ns. The test is kept unchanged
+apart from its expected ID and is listed here as a miss. Host software
+that wrote ones to bit 3 of CTRL, reserved up to release 3.1, now starts a
+restart.
+
+The bench observes the write cycle W only between the request and
+``reg_ack``, so it checks the clear's length against bounds of 450 and 320
+core cycles, not cycle by cycle. A restart write in the cycle that starts a
+clear is covered by the register unit testbench alone.
