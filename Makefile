@@ -428,8 +428,8 @@ ECO2_STAGE    := 11_eco2
 ECO2_DB       := $(ECO2_FLOW)/$(ECO2_STAGE)
 ECO2_START    := $(FLOW_BUILD)/10_eco
 ECO2_LAYOUT_NETLIST := $(ECO2_FLOW)/orris_ce_eco2.v
-ECO2_SCRIPTS  := eco/eco2_patch.txt scripts/eco/eco2_map.py flow/eco2.tcl flow/eco2_route.tcl \
-                 scripts/eco/splice_routes.py flow/eco2_finish.tcl
+ECO2_SCRIPTS  := eco/eco2_patch.txt scripts/eco/eco2_map.py flow/eco2.tcl flow/eco2_settings.tcl \
+                 flow/eco2_route.tcl scripts/eco/splice_routes.py flow/eco2_finish.tcl
 
 -include eco/eco2.mk
 

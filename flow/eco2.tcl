@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco2_settings.tcl]
 
 set start_db    $::env(ECO_START)
 set edits_file  $::env(ECO_EDITS)

@@ -207,11 +207,3 @@ set eco_clock_delay_room 0.30
 # ---------------------------------------------------------------- checks in CI
 # The legal placement after the scan stitch, so that the grid can be checked
 set ci_stage        6_place_detail
-
-# ---------------------------------------------------------------- eco 2
-# Clock leaves of the free-running core tree that may clock the restart
-# flag: within this distance of its spare flip-flop and with fewer sinks,
-# the nearest few timed against each other
-set leaf_max_distance 150
-set leaf_max_sinks    12
-set leaf_candidates   4
