@@ -557,17 +557,22 @@ eco2-checks: eco2-synth $(ECO2_DB).spares.txt
 
 # ---------------------------------------------------------------- sign-off
 # Every result from a clean checkout to GDS, ECO 2 included, then the
-# sign-off command and the project's own checks on both layouts.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the released design's
-# run. The two runs go one after the other, since two side by side would not
-# fit in the machine's memory.
+# sign-off command on both layouts and the project's own checks on both.
+# The two runs go side by side: one took up to 20 GB of the machine's 47 GB
+# (run N1). SIGNOFF_FLAGS=--record renews runs/signoff.csv from ECO 2's run,
+# the release being signed off; release 3.1's figures stand from its own.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  := build/signoff/logs
 
 .PHONY: signoff
 signoff: layout handoff eco2 eco2-handoff
-	@status=0; \
-	signoff run signoff/orris_ce.toml --out build/signoff/orris_ce $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/orris_ce_eco2.toml --out build/signoff/orris_ce_eco2 || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	signoff run signoff/orris_ce.toml --out build/signoff/orris_ce \
+	    > $(SIGNOFF_LOGS)/orris_ce.log 2>&1 & released=$$!; \
+	signoff run signoff/orris_ce_eco2.toml --out build/signoff/orris_ce_eco2 $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/orris_ce_eco2.log 2>&1 & changed=$$!; \
+	wait $$released || status=1; cat $(SIGNOFF_LOGS)/orris_ce.log; \
+	wait $$changed || status=1; cat $(SIGNOFF_LOGS)/orris_ce_eco2.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status

@@ -22,7 +22,9 @@ the constraints) by a reviewer who had only the requirements and those
 sections. Rows B1 to B5 come from the review of release 3.1's plan for
 spare cells, the 10 ns planned size and the port-0 read gates, against the
 requirements and release 3.0's specification, flow scripts, own checks and
-run records.
+run records. Rows T1 to T4 come from the review of release 3.2's plan for
+the tracking restart as a metal-only change (ECO 2), against the
+requirements, release 3.1's RTL and its run records.
 
 Bench runs are named after their plusargs (``test=workload`` and so on) and
 are listed in the design description (``design.json``). Own scripts are
@@ -439,3 +441,52 @@ The findings of both reviews are listed in the following table.
        only (section 5).
      - Unit tests ``sram`` and ``sram_gated`` in both settings; the
        top-level testbench; equivalence of the placed netlist in CI.
+   * - T1
+     - Copying the changed cones from the patched synthesis, as ECO 1 did,
+       changes about 45 end points behind the window acceptance and the read
+       multiplexer's bits, about a hundred gates where a group holds seven.
+       No cell can be removed, so the old cones would stay without a load.
+     - high
+     - The change is a difference at named nets of release 3.1's netlist
+       (``eco/eco2_patch.txt``, specification section 14.7), so every old
+       net keeps its loads: 20 gates, four repeaters and two flip-flops,
+       counted by kind against the groups within reach before the layout.
+     - ``make eco2-changed`` (51 changed and 3 new end points, 808 cells in
+       their cones); ``build/eco2/map/mapping.rpt``; sign-off equiv on the
+       ECO's layout; ``make eco2-equivalence``; own check unloaded on the
+       ECO's layout.
+   * - T2
+     - Release 3.1's window writer has no clearing term in its enable, so a
+       gate on the pending flag alone accepts a window whose first sample
+       falls in the restart's clear.
+     - medium
+     - The writer's enable itself is gated from the write to the first idle
+       cycle after the clear, by the flag and by a register that holds
+       acceptance through the clear (specification section 8.4 of the
+       patched copy), so neither accept nor drop counts.
+     - Bench ``test=restart`` (a window's first sample inside the clear,
+       DROPPED unchanged), which also fails on a copy with the writer
+       enabled during the clear (``eco/README.rst``).
+   * - T3
+     - A leaf chosen by load, slew and added skew alone can be a gated leaf,
+       which leaves the flag unclocked when the clear starts, and no hold
+       buffer can be added.
+     - medium
+     - Only leaves of the free-running core tree qualify, every cell up to
+       ``core_clk`` a clock buffer, ranked by the reused flip-flop's own
+       setup and hold, scan links included, in both modes at ss and ff
+       (``flow/eco2.tcl``).
+     - Sign-off slack of the ECO's layout in both modes at ss and ff; own
+       check scan-shift on the ECO's layout; bench ``test=restart``.
+   * - T4
+     - The branch buffer of the spare clock above the reused flip-flop may
+       drive it alone, and cutting its clock leaves it without a load.
+     - medium
+     - In each of the six groups within reach of the change, the spare
+       branch buffer above the flip-flop drives it alone, so the two freed
+       buffers are listed
+       with their reason beside the used spares, and the unloaded check
+       sets them aside.
+     - Own checks spares and unloaded on the ECO's layout with its list;
+       self-test cases spares-eco-unlisted, spares-eco-tied,
+       spares-eco-wrong, unloaded-eco-unfreed and unloaded-eco-stale.
