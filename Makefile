@@ -337,9 +337,12 @@ $(HANDOFF_DIR)/cell_list.tcl: scripts/cell_list.tcl
 	cp $< $@
 
 # Spare cells by instance, kind and location, for a metal-only change
-$(HANDOFF_DIR)/orris_ce.spares.txt: $(HANDOFF_DB).def scripts/handoff/spare_list.py
+# A change's own list of used spares, where it gives one, marks those cells
+HANDOFF_SPARES_USED ?=
+
+$(HANDOFF_DIR)/orris_ce.spares.txt: $(HANDOFF_DB).def scripts/handoff/spare_list.py $(HANDOFF_SPARES_USED)
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON_EXE) scripts/handoff/spare_list.py $< $@
+	$(PYTHON_EXE) scripts/handoff/spare_list.py $< $@ $(HANDOFF_SPARES_USED)
 
 # The SRAM power assumption beside the last sign-off run's figures; without
 # a run the note says so. FORCE, since the report may appear or change.
@@ -541,7 +544,8 @@ eco2-equivalence: eco2-synth $(ECO2_LAYOUT_NETLIST)
 # Hand-off views of the ECO's layout, from its own sign-off run
 eco2-handoff: eco2-layout
 	@$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO2_FLOW) HANDOFF_STAGE=$(ECO2_STAGE) \
-	    HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_REPORT=build/signoff/orris_ce_eco2/report.json
+	    HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_REPORT=build/signoff/orris_ce_eco2/report.json \
+	    HANDOFF_SPARES_USED=$(ECO2_DB).spares.txt
 
 # The project's own checks on the ECO's layout with its list of used spares;
 # the placement checks read release 3.1's placed layout, which the change

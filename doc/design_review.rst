@@ -451,7 +451,7 @@ The findings of both reviews are listed in the following table.
        (``eco/eco2_patch.txt``, specification section 14.7), so every old
        net keeps its loads: 20 gates, four repeaters and two flip-flops,
        counted by kind against the groups within reach before the layout.
-     - ``make eco2-changed`` (51 changed and 3 new end points, 808 cells in
+     - ``make eco2-changed`` (52 changed and 6 new end points, 817 cells in
        their cones); ``build/eco2/map/mapping.rpt``; sign-off equiv on the
        ECO's layout; ``make eco2-equivalence``; own check unloaded on the
        ECO's layout.
