@@ -462,14 +462,52 @@ A metal-only change is made as follows.
 5. Put a spare diode on any new long net that the antenna check flags,
    since no diode can be added, and use a group's SRAM input buffer for a
    new net into a macro pin.
-6. Route the changed nets from an incremental global route, and judge the
-   layout by the sign-off command with a frozen table that keeps the base
-   layers, and by the equivalence of its netlist with the changed RTL.
+6. Route the changed nets alone, with every other net held as fixed metal
+   of its own, and judge the layout by the sign-off command with a frozen
+   table that keeps the base layers, and by the equivalence of its netlist
+   with the changed RTL.
 
-The own spare check holds every group to its full mix and takes no list
-of used spares yet, so it fails on a layout after such a change.
+Release 3.2 (ECO 2, section 11) was made this way, and its flow
+(``make eco2``, the specification's section 14.7) serves as the pattern for
+a later change. The own spare and unloaded checks take the change's list
+of used spares and freed cells (specification section 14.6), and the
+hand-off spare list marks each used cell with its role.
 
-11 Changes from release 3.0
+11 Changes in release 3.2
+=========================
+
+Release 3.2 is a metal revision of release 3.1 (ECO 2). Every cell, its
+place and orientation, the fill, taps and decap, the pins, the outline and
+the grid are release 3.1's, and so are the ports, clocks, modes and port
+budgets. A top level sees the differences listed below.
+
+========================================  ==========================================
+Item                                      Release 3.2 against release 3.1
+========================================  ==========================================
+CTRL bit 3, ``restart``                   write-only, reads 0: a write with it set
+                                          starts a tracking restart (Orris-CE
+                                          interface, section 10)
+STATUS bit 4, ``restart_pending``         reads 1 from a restart write until its
+                                          clear starts
+``ID``                                    0x4F43_4502 (before 0x4F43_4501)
+Window acceptance                         no window is accepted from a restart
+                                          write until one cycle after its clear
+Spare cells                               26 used by the change, two spare clock
+                                          buffers freed; ``orris_ce.spares.txt``
+                                          marks them
+Masks                                     li1, mcon and met1 to met4 with their
+                                          vias; via4 and met5 unchanged
+Pins                                      unchanged
+========================================  ==========================================
+
+Software that wrote 1 to bit 3 of CTRL, reserved up to release 3.1, now
+starts a restart, and STATUS then reads ``clearing`` for 259 core cycles.
+The routing of the change's nets is new, so a top level reads release
+3.2's hand-off views (``make eco2-handoff``, written to
+``build/eco2/handoff/``) and times again with them. The GDS differs from
+release 3.1's on the layers listed above alone.
+
+12 Changes from release 3.0
 ===========================
 
 Release 3.1 keeps release 3.0's function, ports, pins, outline, grid,
@@ -524,7 +562,7 @@ at 0xFF00, and gated the clock of each SRAM port by its chip select and
 three register banks by their own enables. A word held on an SRAM read
 output is lost during scan shift, as before.
 
-12 Estimates
+13 Estimates
 ============
 
 The SRAMs have a typical-corner Liberty only. Every timing figure on an SRAM
@@ -532,7 +570,7 @@ path therefore uses the typical view with a 10% derate at every corner, and
 is an estimate, and so is the power and IR drop of section 4, which includes
 the SRAMs' typical power and the 5 mW assumption for each.
 
-13 Not run for the hand-off
+14 Not run for the hand-off
 ===========================
 
 The following were not run, so the hand-off gives no result for them.
