@@ -521,13 +521,21 @@ eco2-layout: $(ECO2_DB).gds $(ECO2_DB).antenna_pins.txt $(ECO2_DB).png
 	@count=$$(grep -c . $(ECO2_DB).antenna_pins.txt || true); \
 	    echo "antenna audit of $(ECO2_STAGE): $$count pins over the platform's rules"; test $$count -eq 0
 
-# The layout with the cells of the change marked
+# The layout with the cells of the change marked, whole and around the
+# three groups that the change uses (µm)
+ECO2_DETAIL_AREA ?= 820 1220 1220 1820
+
 $(ECO2_DB).png: $(ECO2_DB).odb scripts/eco/draw_eco2.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO2_DB).def SPARE_LIST=$(ECO2_DB).spares.txt \
 	LAYOUT_PNG=$@ SRAM_LEF_DIR=$(ECO2_FLOW)/views \
 	    $(OPENROAD) -exit scripts/eco/draw_eco2.tcl > $(ECO2_FLOW)/logs/$(ECO2_STAGE).picture.log 2>&1 \
 	    || { tail -n 20 $(ECO2_FLOW)/logs/$(ECO2_STAGE).picture.log; exit 1; }
-	@echo "picture $@"
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO2_DB).def SPARE_LIST=$(ECO2_DB).spares.txt \
+	LAYOUT_PNG=$(ECO2_DB).detail.png LAYOUT_AREA="$(ECO2_DETAIL_AREA)" LAYOUT_WIDTH=1200 \
+	SRAM_LEF_DIR=$(ECO2_FLOW)/views \
+	    $(OPENROAD) -exit scripts/eco/draw_eco2.tcl > $(ECO2_FLOW)/logs/$(ECO2_STAGE).detail.log 2>&1 \
+	    || { tail -n 20 $(ECO2_FLOW)/logs/$(ECO2_STAGE).detail.log; exit 1; }
+	@echo "pictures $@ $(ECO2_DB).detail.png"
 
 # Layers of the GDS that the change altered, against release 3.1's
 eco2-masks: $(ECO2_DB).gds $(ECO2_START).gds scripts/eco/mask_diff.py

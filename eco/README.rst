@@ -205,3 +205,29 @@ The bench observes the write cycle W only between the request and
 ``reg_ack``, so it checks the clear's length against bounds of 450 and 320
 core cycles, not cycle by cycle. A restart write in the cycle that starts a
 clear is covered by the register unit testbench alone.
+
+6 Layout
+========
+
+The layout part makes the change in metal alone on release 3.1's routed
+layout, as the Orris-CE specification, section 14.7, gives it. Its files
+are listed below.
+
+==================================  ==================================================
+File                                Content
+==================================  ==================================================
+``eco2_patch.txt``                  the change as a difference at named nets of release
+                                    3.1's netlist: 20 gates and two flip-flops
+``scripts/eco/eco2_map.py``         maps the gates onto spares in reach, adds repeaters
+``flow/eco2.tcl``                   rewires the spares, picks the flip-flops' clock
+                                    leaves, unroutes the changed nets
+``flow/eco2_route.tcl``             routes them with every other net held
+``scripts/eco/splice_routes.py``    splices their wiring into the patched DEF
+``flow/eco2_finish.tcl``            checks and saves the layout, writes its netlist
+``signoff/orris_ce_eco2.toml``      sign-off of the ECO's layout with the frozen table
+==================================  ==================================================
+
+The top Makefile's targets ``eco2``, ``eco2-layout``, ``eco2-equivalence``,
+``eco2-handoff``, ``eco2-checks``, ``eco2-masks`` and ``eco2-changed`` build
+and judge it, and ``make signoff`` runs the sign-off command on release 3.1
+and on the ECO side by side. The runs are recorded in ``runs/21_eco2.rst``.

@@ -138,5 +138,47 @@ to the patched RTL (``make eco2-equivalence``, run Q1):
 
    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0
 
-The cells of the change are marked in ``runs/eco2.png``: the used spares and
-their nets in yellow, the unused spares in blue.
+The change is marked in ``runs/eco2.png`` and, around its three groups, in
+``runs/eco2_detail.png`` (``make eco2-layout``): the used spares and the two
+freed clock buffers in green, their nets in yellow and the unused spares in
+cyan.
+
+4 Sign-off and own checks of K4 (N1, C7)
+========================================
+
+Run N1 was ``signoff run signoff/orris_ce_eco2.toml`` on K4's layout in the
+working folder, with the patched copy of the sources then at hand and
+without ``--record``. It ended as below.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 1067 s
+   FAIL  mutants      1 of 2 items passed, 1270 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   PASS  lvs          11 of 11 items passed, 2384 s
+   PASS  drc          3 of 3 items passed, 4227 s
+   PASS  goals        8 of 8 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for orris_ce_eco2: run once with --record, and commit it
+   SIGNOFF FAIL orris_ce_eco2 (not signed off): 29 passed; failed: mutants, record
+
+Every other check passed. The frozen table's figures were cells added,
+removed, resized and moved 0 and nets rerouted 50, within the goals. Setup
+at ss was +0.274 ns and hold at ff +0.103 ns (both modes), the power on the
+workload at tt 71.65 mW (clock 15.08, flip-flops 15.33, logic 4.37, SRAMs
+36.86, leakage 0.084 mW), the clock skew 0.380 ns and the latency 4.58 ns,
+against release 3.1's 71.62 mW, 0.386 and 4.57 ns (run S15). The mutants'
+survivors are release 3.1's six, and the bar has its own pending row since
+N1. The record check failed because ECO 2 had no row in
+``runs/signoff.csv`` yet, which the release run writes.
+
+Run C7 was ``make own-checks`` with ECO 2's folder and list, and the
+patched synthesis given as ``SYNTH_NETLIST``. Its first eight checks passed
+(spares with 26 used spares checked, unloaded with 2 freed cells set aside,
+scan-shift with 0 mismatches in 11,984 bits), but ``SYNTH_NETLIST`` is also
+the floorplan's input, so the four-state check's prerequisites started
+release 3.1's stages again from the patched netlist. The run was stopped
+at the antenna audit of the finished stage, before release 3.1's ECO
+stage, and the working folder's release build was restored from its copy.
+``make eco2-checks`` now names the patched synthesis in the withdrawn and
+four-state netlist lists alone.

@@ -597,6 +597,66 @@ without taps, fill and decap.
      - 0 (deck)
      - 82,438
      - 20_release_3_1
+   * - K1
+     - e444022 +
+     - ECO 2 stage, stopped at the leaf choice
+     - −0.380 (est.)
+     - —
+     - —
+     - —
+     - —
+     - 82,438
+     - 21_eco2
+   * - K2
+     - e444022 +
+     - ECO 2 stage, routed
+     - −0.031
+     - −0.031
+     - +0.115
+     - 0
+     - 0 (router)
+     - 82,438
+     - 21_eco2
+   * - K3
+     - e444022 +
+     - ECO 2 stage, routed
+     - +0.049
+     - 0
+     - +0.115
+     - 0
+     - 0 (router)
+     - 82,438
+     - 21_eco2
+   * - K4
+     - e444022 +
+     - ECO 2 stage, routed
+     - +0.059
+     - 0
+     - +0.115
+     - 0
+     - 0 (router)
+     - 82,438
+     - 21_eco2
+   * - N1
+     - e444022 +
+     - sign-off of K4
+     - +0.274 (S)
+     - 0
+     - +0.103 (S)
+     - 0
+     - 0 (deck)
+     - 82,438
+     - 21_eco2
+   * - K5
+     - 80c163e
+     - ECO 2 by make in a clean clone
+     - +0.059
+     - 0
+     - +0.115
+     - 0
+     - 0 (router)
+     - 82,438
+     - 21_eco2
 
 Partial runs P1 to P4 (``--only`` runs of the bench and the mutants) are
 listed in ``07_mutants_and_bench.rst``, and P5 and P6 (``--record`` runs
@@ -644,3 +704,12 @@ and hand-off (run H6) are listed in ``16_release_2_0.rst``, and release
 ``20_release_3_1.rst``, and the layout picture, the tree's and the spare
 groups' (``spares.png``, ``make spare-picture``) are of run S15's layout
 (release 3.1).
+
+Runs K1 to K5 are ECO 2's stage runs on release 3.1's routed layout, each
+judged by the stage's own extraction; K1 stopped before routing, on the
+placement estimate of its clock-leaf choice. Run N1 is the sign-off run of
+K4's layout in the working folder, Q1 the equivalence proof of K4's
+netlist and C7 the own checks of K4's layout, stopped after scan-shift
+because the run named the patched synthesis as ``SYNTH_NETLIST`` and so
+started release 3.1's stages again (``runs/21_eco2.rst``, section 4).
+Their cells are release 3.1's final function cells, which the change keeps.

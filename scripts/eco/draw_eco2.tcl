@@ -50,7 +50,8 @@ puts "marked: [llength $used] used spares, [llength $nets] of their nets, [lleng
 
 # ---------------------------------------------------------------- picture
 # Highlights need the window, so the drawing runs inside an unshown GUI.
-# Group 0 holds the used spares, 1 their nets, 2 the spares left.
+# Group 0 holds the used spares and freed cells, 1 their nets, 2 the spares
+# left. LAYOUT_AREA (x0 y0 x1 y1 in um) draws a window of the layout alone.
 set width 1600
 if {[info exists ::env(LAYOUT_WIDTH)]} {
     set width $::env(LAYOUT_WIDTH)
@@ -74,7 +75,11 @@ proc draw_picture {} {
     gui::set_display_controls "Blockages/*" visible false
     gui::set_display_controls "Misc/Background" color "#707070"
     gui::fit
-    save_image -width $width [file normalize $::env(LAYOUT_PNG)]
+    if {[info exists ::env(LAYOUT_AREA)] && $::env(LAYOUT_AREA) ne ""} {
+        save_image -area $::env(LAYOUT_AREA) -width $width [file normalize $::env(LAYOUT_PNG)]
+    } else {
+        save_image -width $width [file normalize $::env(LAYOUT_PNG)]
+    }
 }
 
 file delete -force $::env(LAYOUT_PNG)

@@ -412,6 +412,14 @@ def main():
         out.write(f"{'cell':22s} {'group':5s} {'kind':6s} {'role':18s} {'load um':>8s}  taps um\n")
         for inst, group, kind, name, span, tap_text in sorted(report, key=lambda r: (r[1], r[0])):
             out.write(f"{inst:22s} {group:5s} {kind:6s} {name:18s} {span:8.0f}  {tap_text}\n")
+        out.write("\nconnections cut and made (pin: net before -> net after)\n")
+        for line in edits[1:]:
+            words = line.replace("{", "").replace("}", "").split()
+            if words[0] != "reconnect":
+                continue
+            inst, pin, net = words[1:]
+            before = pin_net.get((inst, pin), "open")
+            out.write(f"{inst}/{pin}: {before} -> {net}\n")
     print(open(os.path.join(out_dir, "mapping.rpt")).read())
 
 
