@@ -12,9 +12,13 @@ This note gives what chip integration needs beyond those. Release 3.0 is
 the 100 MHz grade: ``core_clk`` runs at 10.0 ns, and every other clock,
 every port budget and every latency in core cycles are those of the 80 MHz
 releases, so the block also serves the 80 MHz use at 12.5 ns. Release 3.1
-adds spare cells for changes in metal alone (section 10) and the changes
-of section 11. The power of section 4.2 and the clock latencies of
-section 5 are release 3.1's (runs S15, H8 and P35). The port timing
+adds spare cells for changes in metal alone (section 10), and release 3.2
+(ECO 2) the tracking restart, made from those spares in metal alone
+(section 11). The power of section 4.2 and the clock latencies of section
+5 are release 3.1's (runs S15, H8 and P35). Release 3.2 draws 71.65 mW on
+the workload at tt at 10 ns (run N2, 71.62 mW in release 3.1), and its
+``core_clk`` latency at ss is 4.58 ns with 0.380 ns of skew, by sign-off's
+figures; its hand-off check is run H10. The port timing
 figures of section 7 are release 3.0's (run H7) and were not written again
 for release 3.1, whose hand-off check (run H8) timed its own views.
 The other figures come from the final layout of run S3 (release 1.0), its

@@ -657,6 +657,46 @@ without taps, fill and decap.
      - 0 (router)
      - 82,438
      - 21_eco2
+   * - S16
+     - a1f2e94
+     - release 3.1, ``make signoff`` in a clean checkout
+     - +0.274
+     - 0
+     - +0.103
+     - 0
+     - 0 (deck)
+     - 82,438
+     - 22_release_3_2
+   * - N2
+     - a1f2e94
+     - ECO 2 (release 3.2), the same ``make signoff``
+     - +0.274
+     - 0
+     - +0.103
+     - 0
+     - 0 (deck)
+     - 82,438
+     - 22_release_3_2
+   * - R7
+     - a1f2e94
+     - ECO 2's release bars on the same layout
+     - +0.274
+     - 0
+     - +0.103
+     - 0
+     - 0 (deck)
+     - 82,438
+     - 22_release_3_2
+   * - K6
+     - c2121e6
+     - ECO 2 by make in the working folder
+     - +0.059
+     - 0
+     - +0.115
+     - 0
+     - 0 (router)
+     - 82,438
+     - 22_release_3_2
 
 Partial runs P1 to P4 (``--only`` runs of the bench and the mutants) are
 listed in ``07_mutants_and_bench.rst``, and P5 and P6 (``--record`` runs
@@ -713,3 +753,12 @@ netlist and C7 the own checks of K4's layout, stopped after scan-shift
 because the run named the patched synthesis as ``SYNTH_NETLIST`` and so
 started release 3.1's stages again (``runs/21_eco2.rst``, section 4).
 Their cells are release 3.1's final function cells, which the change keeps.
+
+Release 3.2's runs are recorded in ``22_release_3_2.rst``: S16 and N2 ran
+side by side in one ``make signoff`` of a clean checkout of a1f2e94, with
+the own checks C8 (release 3.1) and C9 (ECO 2), the release bars R7 of ECO
+2, and the hand-off runs H9 (release 3.1) and H10 (ECO 2). Run K6 rebuilt
+ECO 2's layout after the mapping record and the close-up picture were
+added (c2121e6), and its DEF equals N2's. The pictures ``eco2.png`` and
+``eco2_detail.png`` are of N2's layout, drawn by
+``scripts/eco/draw_eco2.tcl``.
