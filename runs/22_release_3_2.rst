@@ -84,3 +84,31 @@ margin to the 72 mW goal is 0.35 mW. The patched synthesis has 192 cells
 fewer than release 3.1's synthesis, because it was synthesized afresh from
 the patched RTL for the equivalence check alone; the layout keeps release
 3.1's cells.
+
+4 Own checks (C8, C9)
+=====================
+
+Both ended ``own checks PASS``. C9 judged ECO 2's layout with its list of
+used spares against release 3.1's placement, and its lines that differ
+from C8's are these.
+
+.. code-block:: text
+
+   withdrawn PASS 0 withdrawn instances in 13 netlists
+   spares PASS 1312 spare cells in 72 groups, 1.59% of 82438 function cells within 1% to 2%,
+          0 of 72 groups with a wrong mix (0 faults), 0 of 14 macro edges without an SRAM buffer
+          group, reach 237.8 um within the limit of 250 um, 26 used spares checked (0 on a wrong
+          net, 0 still on a tie, 0 on the spare clock), 0 unlisted spares in use, 0 listed cells
+          not spares of their group
+   unloaded PASS 0 of 82399 function cells and used spares drive no load (ties, antenna diodes
+          and load buffers, unused spares, fill, tap and decap aside), 2 freed cells set aside,
+          0 freed entries stale
+   scan-shift PASS 8 chains (lengths 1433 1433 1433 1433 1433 1433 1433 1433), 11984 bits
+          compared, 0 mismatches
+   four-state PASS layout.v: 0 unknown of 652 output samples after reset, 3 of 3 register reads
+          answered
+
+The spare check's bad inputs for a change (a used spare missing from the
+list, a listed spare still on its tie, a listed pin on another net) and the
+unloaded check's (a freed cell not listed, a listed one that still drives a
+load) fail as they must in ``make own-checks-selftest``, which CI runs.
