@@ -570,8 +570,8 @@ eco2-checks: eco2-synth $(ECO2_DB).spares.txt
 # ---------------------------------------------------------------- sign-off
 # Every result from a clean checkout to GDS, ECO 2 included, then the
 # sign-off command on both layouts and the project's own checks on both.
-# The two runs go side by side: one took up to 20 GB of the machine's 47 GB
-# (run N1). SIGNOFF_FLAGS=--record renews runs/signoff.csv from ECO 2's run,
+# The two runs go side by side, which took up to 45 GB of the machine's
+# 47 GB in release 3.2's runs S16 and N2. SIGNOFF_FLAGS=--record renews runs/signoff.csv from ECO 2's run,
 # the release being signed off; release 3.1's figures stand from its own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := build/signoff/logs

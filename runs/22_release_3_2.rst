@@ -34,6 +34,18 @@ nothing to compare, and R7 compared against them. The mutants bar of both
 is the pending row of the command's proofs: 24 of 30 caught, 3 proved
 equal, the six survivors of release 3.1 at the same lines.
 
+The release bars of ECO 2 (R7) ran on the same layout and ended as below.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4204 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL orris_ce_eco2 (not signed off): 30 passed; failed: mutants;
+   not applicable: rebuilt, levels, faults
+
+Its record check found N2's figures again, and the mutants bar, which the
+release bars do not let stay open, is its one failure.
+
 2 The frozen table
 ==================
 
@@ -112,3 +124,36 @@ The spare check's bad inputs for a change (a used spare missing from the
 list, a listed spare still on its tie, a listed pin on another net) and the
 unloaded check's (a freed cell not listed, a listed one that still drives a
 load) fail as they must in ``make own-checks-selftest``, which CI runs.
+
+5 Hand-off (H9, H10)
+====================
+
+``make handoff`` (H9, release 3.1) and ``make eco2-handoff`` (H10, release
+3.2) both ended ``handoff PASS 14 items``, after the sign-off runs, so that
+the power notes read their figures. H10's views come from ECO 2's layout
+into ``build/eco2/handoff/``, with the same outline, pins, supplies and
+obstructions as release 3.1's, and its spare list marks the 26 used cells
+with their roles. The power note of H10 gives these totals at each corner
+(report_power on the routed netlist with the workload's activity, the
+SRAMs' assumption added).
+
+.. code-block:: text
+
+   corner          cells mW   SRAM mW  total mW
+   ss_100C_1v60       28.75     36.84     65.60
+   tt_025C_1v80       34.91     36.84     71.76
+   ff_n40C_1v95       39.68     36.84     76.53
+
+The tt figure differs from sign-off's 71.65 mW by the tools' power models;
+the bound is sign-off's.
+
+6 Not run
+=========
+
+The 12.5 ns power of release 3.2 (``make power-80mhz`` reads release 3.1's
+layout), LVS of the block inside a top level, the SRAMs at corners other
+than typical, the command's own power at ss and ff, and a second metal
+change made from ECO 2's layout were not run. The restart test checks the
+length of each clear against bounds and not cycle by cycle, and the
+register test's random CTRL writes can set bit 3 (``eco/README.rst``,
+section 5).
