@@ -20,6 +20,11 @@ export ROUTER_OPTIONS
 # Four-state simulation of a file list: $(call SIM_RUN,LIST,TOP,SEED)
 SIM_RUN      = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 
+# One bench run of a file list with plusargs, on one thread and at the
+# simulator's default seed, so that +seed alone sets the draw:
+# $(call SIM_BENCH,LIST,TOP,PLUSARGS)
+SIM_BENCH    = $(SIMULATOR) sim -f $(1) --top $(2) --threads 1 $(3)
+
 # ---------------------------------------------------------------- kit
 PDK_ROOT    ?= /opt/pdk
 KIT_DIR     := $(PDK_ROOT)/sky130A/libs.ref
