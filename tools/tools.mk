@@ -20,10 +20,10 @@ export ROUTER_OPTIONS
 # Four-state simulation of a file list: $(call SIM_RUN,LIST,TOP,SEED)
 SIM_RUN      = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 
-# One bench run of a file list with plusargs, on one thread and at the
-# simulator's default seed, so that +seed alone sets the draw:
-# $(call SIM_BENCH,LIST,TOP,PLUSARGS)
-SIM_BENCH    = $(SIMULATOR) sim -f $(1) --top $(2) --threads 1 $(3)
+# One bench run of a file list on one thread: $(call SIM_BENCH,LIST,TOP,SEED,PLUSARGS).
+# The simulator's seed draws for every process but the one that reads
+# +seed, so a sweep gives it the same number; an empty SEED keeps its default.
+SIM_BENCH    = $(SIMULATOR) sim -f $(1) --top $(2) --threads 1 --build-threads 1 $(if $(3),--seed $(3)) $(4)
 
 # ---------------------------------------------------------------- kit
 PDK_ROOT    ?= /opt/pdk
