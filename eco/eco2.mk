@@ -83,7 +83,9 @@ eco2-function: eco2-src
 # ---------------------------------------------------------------- seed sweeps
 # The registers test and reset_all, the test that uses the random host, over
 # ECO2_SWEEP_SEEDS at both core periods, in Verilator and in the simulator.
-# Each sweep runs on a copy of its own sources. The restart cover, bound into
+# The simulator gets each seed as its own seed too, since its draws follow
+# that seed and +seed sets only the clock phases there. Each sweep runs on a
+# copy of its own sources. The restart cover, bound into
 # the testbench for these runs only, counts the core resets that fall while a
 # restart is pending or inside its clear.
 ECO2_SWEEP_DIR     ?= $(ECO2_DIR)/sweep
@@ -132,7 +134,7 @@ eco2-sweep-simulator: eco2-src
 	$(call ECO2_FILE_LIST,$(ECO2_SWEEP_DIR)/simulator/src,$(ECO2_SWEEP_DIR)/simulator/files.f,$(ECO2_COVER))
 	$(ECO2_SWEEP) --label simulator --out $(ECO2_SWEEP_DIR)/simulator \
 	    --case-dir $(abspath $(ECO2_SWEEP_DIR))/simulator/src/tests/cases \
-	    --command '$(call SIM_BENCH,$(abspath $(ECO2_SWEEP_DIR))/simulator/files.f,tb_orris_ce,{plusargs})'
+	    --command '$(call SIM_BENCH,$(abspath $(ECO2_SWEEP_DIR))/simulator/files.f,tb_orris_ce,{seed},{plusargs})'
 
 # ---------------------------------------------------------------- broken copies
 # Two copies of the patched RTL with one line changed each: STATUS bit 4 tied
@@ -155,7 +157,7 @@ define ECO2_BROKEN_RUN
 	caught=0; \
 	for run in registers:4 restart:13; do \
 	    test=$${run%:*}; seed=$${run#*:}; \
-	    $(call SIM_BENCH,$(abspath $(ECO2_BROKEN_DIR))/$(1)/files.f,tb_orris_ce,+test=$$test +seed=$$seed +period_ns=10 \
+	    $(call SIM_BENCH,$(abspath $(ECO2_BROKEN_DIR))/$(1)/files.f,tb_orris_ce,$$seed,+test=$$test +seed=$$seed +period_ns=10 \
 	        +case_dir=$(abspath $(ECO2_SRC))/tests/cases/) > $$out/$$test.log 2>&1; \
 	    if grep -q '^BENCH PASS' $$out/$$test.log; then verdict=passes; else verdict=fails; fi; \
 	    echo "eco2-broken $(1): $$test $$verdict: $$(grep -m1 -E 'ERROR|%Error' $$out/$$test.log || grep -m1 '^BENCH' $$out/$$test.log)"; \

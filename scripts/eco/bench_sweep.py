@@ -5,15 +5,16 @@
 """Run bench tests over seeds and core periods and summarize the verdicts.
 
 The command is a shell template in which {plusargs} stands for the run's
-plusargs. A run passes only when the command exits 0, prints BENCH PASS and
-prints no error line; a time-out, a crash or a missing verdict fails it.
+plusargs and {seed} for its seed. A run passes only when the command exits
+0, prints BENCH PASS and prints no error line; a time-out, a crash or a
+missing verdict fails it.
 """
 
 import argparse
 import concurrent.futures
 import os
 import re
-import resource
+import signal
 import subprocess
 import sys
 import time
@@ -32,16 +33,23 @@ def run_one(command, test, period, seed, case_dir, log_dir, timeout):
     plusargs = f"+test={test} +seed={seed} +period_ns={period} +case_dir={case_dir} +verilator+error+limit+100"
     log_path = os.path.join(log_dir, f"{test}_{period}_{seed}.log")
     start = time.monotonic()
-    before = resource.getrusage(resource.RUSAGE_CHILDREN)
+    cpu = 0.0
     with open(log_path, "w") as log:
-        try:
-            result = subprocess.run(command.format(plusargs=plusargs), shell=True, stdout=log,
-                                    stderr=subprocess.STDOUT, timeout=timeout)
-            status = result.returncode
-        except subprocess.TimeoutExpired:
-            status = "time-out"
+        child = subprocess.Popen("exec " + command.format(plusargs=plusargs, seed=seed), shell=True, stdout=log,
+                                 stderr=subprocess.STDOUT, start_new_session=True)
+        while True:
+            pid, code, usage = os.wait4(child.pid, os.WNOHANG)
+            if pid:
+                status = os.waitstatus_to_exitcode(code)
+                cpu = usage.ru_utime + usage.ru_stime
+                break
+            if time.monotonic() - start > timeout:
+                os.killpg(child.pid, signal.SIGKILL)
+                os.wait4(child.pid, 0)
+                status = "time-out"
+                break
+            time.sleep(0.1)
     wall = time.monotonic() - start
-    after = resource.getrusage(resource.RUSAGE_CHILDREN)
     with open(log_path, errors="replace") as log:
         lines = log.read().splitlines()
     verdict = [line for line in lines if line.startswith("BENCH ")]
@@ -57,14 +65,14 @@ def run_one(command, test, period, seed, case_dir, log_dir, timeout):
         reason = errors[0] if errors else verdict[-1]
     return {
         "test": test, "period": period, "seed": seed, "passed": passed, "reason": reason.strip(),
-        "wall": wall, "cpu": (after.ru_utime + after.ru_stime) - (before.ru_utime + before.ru_stime),
+        "wall": wall, "cpu": cpu,
         "cover": [int(value) for value in cover[-1].groups()] if cover else None,
     }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--command", required=True, help="shell template with {plusargs}")
+    parser.add_argument("--command", required=True, help="shell template with {plusargs} and {seed}")
     parser.add_argument("--label", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--case-dir", required=True)
