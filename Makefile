@@ -619,10 +619,13 @@ ci-unit:
 ci-function:
 	signoff run signoff/orris_ce.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_BUILD)/function
 
-# Design and bench of ECO 2's patched copy, the restart run among them
+# Design and bench of ECO 2's patched copy, the restart run among them, then
+# the broken copies and ten seeds of the sweep in the simulator
 ci-eco2-function:
 	$(MAKE) --no-print-directory eco2-src
 	signoff run signoff/orris_ce_eco2.toml --only lock,design,bench -j 8 --out $(CI_BUILD)/eco2_function
+	$(MAKE) --no-print-directory eco2-broken
+	$(MAKE) --no-print-directory eco2-sweep-simulator ECO2_SWEEP_SEEDS=1-10 ECO2_SWEEP_DIR=$(CI_BUILD)/eco2_sweep
 
 ci-equivalence: $(FLOW_BUILD)/6_place_detail.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FLOW_BUILD)/6_place_detail.v EQ_NAME=placed

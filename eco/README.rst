@@ -53,9 +53,12 @@ File                                  Change
 ``tests/gen_cases.py``                word B bits 25 and 26, new restart case
 ``tests/cases/restart.*.hex``         the restart case, 22 frames
 ``tests/cases/README.rst``            word B bits 25 and 26, the restart case
-``tb/tb_orris_ce_cases.svh``          ``restart_of`` and ``lost_of``
-``tb/tb_orris_ce_host.svh``           expected ID 0x4F43_4502
-``tb/tb_orris_ce_tests.svh``          the restart test
+``tb/tb_orris_ce_cases.svh``          ``restart_of`` and ``lost_of``, and no expected
+                                      window while the model's restart refuses it
+``tb/tb_orris_ce_host.svh``           expected ID 0x4F43_4502, the restart in the
+                                      register model, STATUS checked against it
+``tb/tb_orris_ce_tests.svh``          the restart test, two restarts at idle in
+                                      registers, a restart last in reset_all
 ``tb/unit/regs_tb.sv``                the restart request, ID 0x4F43_4502
 ``tests/formal/sequencer_miter.sv``   new sequencer ports shared by both copies,
                                       ``restart_clear`` compared
@@ -81,6 +84,35 @@ takes at most twelve bench runs and the release uses twelve, so the copy
 runs the restart test after reset_reg, the shortest run whose next test
 starts from all resets together (``+test=reset_reg,restart``).
 
+The testbench's register model also knows the restart, because the
+registers test and the random host of reset_all write CTRL with random data
+and so set bit 3 in about half of those writes. The host notes for every
+access the core cycle in which it raises ``reg_req`` and the one in which it
+sees ``reg_ack``, and the write strobe or read sample lies between them.
+While no sample has reached the core since its reset, a restart write is
+timed as at idle: the clear starts one cycle after the write, a write inside
+a clear chains a second clear, and a write while the flag is set adds
+nothing. A STATUS read must then show bit 1 or bit 4 set where its span
+certainly covers the read, clear where it certainly misses it, and either
+value where an edge may fall inside the read's span, and the failure
+message gives those bounds. A restart on a busy core, one whose write
+straddles a limit, a cut restart write and a core reset leave the model
+open until a STATUS read shows neither bit, since the two bits cover every
+clear without a gap. STATUS is checked against the model in ``check_all``
+and in the random reads. The model also tells whether a window that
+starts at a given cycle is refused, and the sample source fails a window
+whose stream is expected while a restart certainly refuses it.
+
+The registers test adds two restarts at idle after its random accesses.
+STATUS must read 0x0000_0002 after the first and 0x0000_0012 after the
+second, which falls inside the first clear, and the test fails if the model
+cannot place either read with certainty, so that those checks never pass
+by taking either value. Both clears must end within the restart test's
+bounds, and the configuration and the counters must be unchanged. In two
+runs of three, reset_all ends its random traffic with a restart write while
+the samples keep flowing, and starts the resets either inside the clear
+that the write starts at idle or up to 4,000 core cycles later.
+
 3 Make targets
 ==============
 
@@ -99,6 +131,11 @@ eco2-restart             the restart test on the patched RTL, which must pass
 eco2-restart-released    the patched testbench and cases on the released RTL, which must
                          fail with no clear after the first restart write
 eco2-function            sign-off lock, design and bench of the copy
+eco2-sweep               registers and reset_all over seeds 1 to 200 at 10 and 12.5 ns, in
+                         Verilator (``eco2-sweep-verilator``) and in the simulator
+                         (``eco2-sweep-simulator``), with the restart cover bound in
+eco2-broken              two broken copies of the patched RTL, which the registers test
+                         (and the restart test) must fail
 =======================  ================================================================
 
 eco2-src stops when the patch does not apply cleanly, when the regenerated
