@@ -195,8 +195,13 @@ r1_r2                   PASS, 1.90 s    PASS                PASS
 r9_carry255,ghost       PASS, 4.21 s    PASS                PASS
 Twelve runs             31.9 s
 Seven runs at 12.5 ns   all PASS                            six PASS, registers
-                                                            FAIL (section 5)
+                                                            FAIL, passes since
+                                                            3dcfed2 (section 5)
 ======================  ==============  ==================  ===================
+
+With the testbench of commit 3dcfed2 the twelve runs took 33.1 s of CPU
+time in the sign-off command's bench check, on a loaded machine (run N3),
+registers 1.38 s and reset_all 0.78 s of it.
 
 The same twelve runs took 28.4 s without the restart test, and the restart
 test takes 2.6 to 4.6 s of CPU time alone (twelve seeds at 10 and 12.5 ns,
@@ -228,15 +233,41 @@ of its own. The specification and the interface were corrected to follow
 the RTL. The restart test cannot see either cycle, because it observes the
 core only through the register port.
 
-The registers test writes CTRL with random data, so bit 3 is set in half of
-those writes. A STATUS read within the following 258 core cycles then reads
-0x0000_0002 where the test expects 0. With the committed seeds it passes
-in the bench runs, but the simulator's random sequence at seed 24 and
-12.5 ns meets it (``random access: register 08 reads 00000002, expected
-00000000``), and so does seed 103 at 10 ns. The test is kept unchanged
-apart from its expected ID and is listed here as a miss. Host software
-that wrote ones to bit 3 of CTRL, reserved up to release 3.1, now starts a
-restart.
+Host software that wrote ones to bit 3 of CTRL, reserved up to release
+3.1, now starts a restart.
+
+The registers test used to expect STATUS = 0 after its random CTRL writes,
+and failed at seed 24 and 12.5 ns in the simulator and at seed 103 and
+10 ns in Verilator once bit 3 started a clear. The register model now
+follows the restart (section 2), and both seeds pass. The record of the
+change and of its seed sweep is ``runs/23_bench_restart.rst``. Its
+weaknesses are these.
+
+- In the simulator, ``+seed`` sets only the clock phases. The testbench
+  seeds the random numbers of the process that draws those phases alone,
+  and the simulator gives every other process a sequence from its own seed,
+  as the language defines it, so two runs there that differ in ``+seed``
+  alone repeat the test's draws. Verilator keeps one sequence for all
+  processes, which ``+seed`` sets. The
+  sweep passes each seed to the simulator as well; the testbench is left
+  as it is, since seeding every process would change the draws of every
+  run at its committed seed.
+- The model times a restart only while no sample has reached the core since
+  its reset, that is in the registers test before its frames. Everywhere
+  else it stays open until a STATUS read shows neither bit, with no upper
+  bound in time beyond the 200 reads of each poll.
+- Bit 4 is required set only for a second restart inside a clear, because
+  at idle it is high for one cycle. A restart write while the flag is set,
+  or in the cycle that starts a clear, is not reached in the registers test.
+- The window check of the sample source never fires in the present tests,
+  since every window that they send during a restart expects no stream,
+  and it takes the sample crossing as at most 64 core cycles, a bound of
+  the testbench's, not of the specification.
+- reset_all cannot tell through the register port whether its resets fell
+  while a restart was pending or inside its clear. The sweep counts both
+  with a module bound into the testbench for its runs only
+  (``eco/restart_cover.sv``), which reads the RTL's ``restart_pending`` and
+  ``restart_clearing``.
 
 The bench observes the write cycle W only between the request and
 ``reg_ack``, so it checks the clear's length against bounds of 450 and 320

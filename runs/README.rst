@@ -762,3 +762,11 @@ ECO 2's layout after the mapping record and the close-up picture were
 added (c2121e6), and its DEF equals N2's. The pictures ``eco2.png`` and
 ``eco2_detail.png`` are of N2's layout, drawn by
 ``scripts/eco/draw_eco2.tcl``.
+
+Runs W1 and W2 are seed sweeps of the patched testbench's registers and
+reset_all runs (``make eco2-sweep``), before and after its register model
+followed the restart, B1 and B2 the runs of the two broken copies of the
+patched RTL (``make eco2-broken``), and N3 the sign-off command's design,
+bench and mutants checks of the patched copy, all recorded in
+``23_bench_restart.rst``. They judge no layout, so the table above has no
+row for them.
