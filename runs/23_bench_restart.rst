@@ -58,7 +58,10 @@ idle, whose STATUS reads must be placed with certainty (0x0000_0002, then
 may end its random traffic with a restart written while the samples flow,
 the resets falling inside its clear or up to 4,000 core cycles later. The
 RTL, the cases, the model and the documents of the patched copy are
-unchanged, and so are release 3.1's ``tb/`` and ``tests/cases/``.
+unchanged, and so are release 3.1's ``tb/`` and ``tests/cases/``. The miss
+was listed in ``eco/README.rst`` alone, where it is replaced by the
+weaknesses of the new model; ``signoff/pending`` held no row for it and is
+unchanged.
 
 3 Results
 =========
@@ -155,6 +158,12 @@ proved equal, 1 set aside, and the same survivors 4, 11, 19, 24, 28 and 30
 logic. No survivor is caught by the new checks, so the survivor list is
 unchanged. Four mutants that the registers run caught first in N2 (12,
 22, 97 and 111) are listed as caught by the modes run in N3.
+
+``.ci/run`` in a clean clone of commit 3dcfed2 with an empty HOME ended
+``9 passed, 0 failed`` in 22 min 43 s, its first ten minutes beside N3's
+mutants. ``ci-eco2-function`` now also runs ``make eco2-broken`` and ten
+seeds of the simulator's sweep (``SWEEP PASS simulator: 40 of 40 runs
+passed``).
 
 5 Not run
 =========
