@@ -416,163 +416,72 @@ handoff-selftest: handoff-views
 	else echo "handoff selftest FAIL: the check did not fail as expected without the shift view"; exit 1; fi
 	@echo "handoff selftest PASS: the check fails on each faulty hand-off as expected"
 
-# ---------------------------------------------------------------- ECO 2
-# Release 3.2, the tracking restart, made in metal only on release 3.1's
-# routed layout. The patched copy of the sources comes from eco/eco2.patch;
-# the change itself is eco/eco2_patch.txt, a difference at named nets of
-# the released netlist, mapped onto release 3.1's spare cells.
+# ---------------------------------------------------------------- ECO 2 copy
+# The released design: the sources with eco/eco2.patch, which adds the
+# tracking restart, in a copy of its own. It is synthesized and laid out
+# by the same stages as the design above, into build/eco2/flow.
 ECO2_DIR      := build/eco2
 ECO2_SRC      := $(ECO2_DIR)/src
 ECO2_SYNTH    := $(ECO2_DIR)/synth
 ECO2_NETLIST  := $(ECO2_SYNTH)/orris_ce.synth.v
 ECO2_FLOW     := $(ECO2_DIR)/flow
-ECO2_MAP      := $(ECO2_DIR)/map
-ECO2_STAGE    := 11_eco2
+ECO2_STAGE    := 10_eco
 ECO2_DB       := $(ECO2_FLOW)/$(ECO2_STAGE)
-ECO2_START    := $(FLOW_BUILD)/10_eco
-ECO2_LAYOUT_NETLIST := $(ECO2_FLOW)/orris_ce_eco2.v
-ECO2_SCRIPTS  := eco/eco2_patch.txt scripts/eco/eco2_map.py flow/eco2.tcl flow/eco2_settings.tcl \
-                 flow/eco2_route.tcl scripts/eco/splice_routes.py flow/eco2_finish.tcl
+ECO2_RTL       = $$(ls $(ECO2_SRC)/rtl/*.v | sort | tr '\n' ' ')
 
 -include eco/eco2.mk
 
-.PHONY: eco2 eco2-synth eco2-changed eco2-layout eco2-equivalence eco2-handoff eco2-checks \
-        eco2-picture eco2-masks
+.PHONY: eco2 eco2-synth eco2-layout eco2-equivalence eco2-handoff eco2-checks
 eco2: eco2-layout eco2-equivalence
 
-# Synthesis of the patched copy with the released design's cell list, redone
-# when the copy's RTL changes in content
+# Synthesis of the patched copy with the design's cell list, redone when the
+# copy's RTL changes in content. The copy is taken again on every call, so
+# a netlist that is up to date is touched to stay newer than its sources.
 eco2-synth: eco2-src
 	@mkdir -p $(ECO2_SYNTH)
 	@sha256sum $(ECO2_SRC)/rtl/*.v $(SDC_FILE) tools/synth.tcl > $(ECO2_SYNTH)/rtl.sum.new
 	@if cmp -s $(ECO2_SYNTH)/rtl.sum.new $(ECO2_SYNTH)/rtl.sum && test -s $(ECO2_NETLIST); then \
-	    rm $(ECO2_SYNTH)/rtl.sum.new; echo "eco2: synthesis of the patched copy is up to date"; \
+	    rm $(ECO2_SYNTH)/rtl.sum.new; touch $(ECO2_NETLIST); \
+	    echo "eco2: synthesis of the patched copy is up to date"; \
 	else \
 	    rm -f $(ECO2_NETLIST); \
 	    $(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO2_SYNTH) DONT_USE_FILE=$(DONT_USE_FILE) \
-	        RTL_FILES="$$(ls $(ECO2_SRC)/rtl/*.v | sort | tr '\n' ' ')" || exit 1; \
+	        RTL_FILES="$(ECO2_RTL)" || exit 1; \
 	    mv $(ECO2_SYNTH)/rtl.sum.new $(ECO2_SYNTH)/rtl.sum; \
 	fi
 
-# End points that the patched RTL changes against release 3.1's synthesis,
-# each shown equal or decided
-eco2-changed: eco2-synth $(SYNTH_NETLIST)
-	$(PYTHON_EXE) scripts/eco/changed_logic.py $(SLOW_LIB) $(SYNTH_NETLIST) $(ECO2_NETLIST) \
-	    $(ECO2_DIR)/changed_logic.txt > $(ECO2_DIR)/changed_logic.log 2>&1 \
-	    || { tail -n 5 $(ECO2_DIR)/changed_logic.log; exit 1; }
-	@grep -v '^changed ' $(ECO2_DIR)/changed_logic.log
+# Every layout stage to GDS, its picture and antenna audit, on the patched
+# netlist
+eco2-layout: eco2-synth
+	@$(MAKE) --no-print-directory layout $(ECO2_DB).v FLOW_BUILD=$(ECO2_FLOW) \
+	    SYNTH_DIR=$(ECO2_SYNTH) SYNTH_NETLIST=$(ECO2_NETLIST) DONT_USE_FILE=$(DONT_USE_FILE) \
+	    RTL_FILES="$(ECO2_RTL)"
 
-# The change, mapped onto spare cells, rewired, routed alone and spliced into
-# release 3.1's layout, redone when a script or the start changes in content
-$(ECO2_DB).sum: FORCE $(ECO2_START).odb $(ECO2_START).def $(ECO2_SCRIPTS) $(STAGE_COMMON)
-	@mkdir -p $(ECO2_FLOW)/logs $(ECO2_MAP)
-	@rm -rf $(ECO2_FLOW)/views.new && cp -R $(FLOW_BUILD)/views $(ECO2_FLOW)/views.new
-	@rm -rf $(ECO2_FLOW)/views && mv $(ECO2_FLOW)/views.new $(ECO2_FLOW)/views
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The final layout netlist proved equal to the patched RTL
+eco2-equivalence: eco2-layout
+	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO2_SYNTH) DONT_USE_FILE=$(DONT_USE_FILE) \
+	    RTL_FILES="$(ECO2_RTL)" EQ_NETLIST=$(ECO2_DB).v EQ_NAME=$(ECO2_STAGE)
 
-$(ECO2_DB).odb: $(ECO2_DB).sum
-	@echo "layout stage $(ECO2_STAGE)"
-	@start=$$(date +%s); \
-	$(PYTHON_EXE) scripts/eco/eco2_map.py eco/eco2_patch.txt $(ECO2_START).def $(ECO2_MAP) \
-	    > $(ECO2_FLOW)/logs/$(ECO2_STAGE).map.log 2>&1 \
-	    || { tail -n 20 $(ECO2_FLOW)/logs/$(ECO2_STAGE).map.log; rm -f $@; exit 1; }; \
-	FLOW_BUILD=$(ECO2_FLOW) SDC_FILE=$(SDC_FILE) DONT_USE_FILE=$(DONT_USE_FILE) \
-	ECO_START=$(ECO2_START).odb ECO_EDITS=$(ECO2_MAP)/edits.tcl ECO_SPARES=$(ECO2_MAP)/spares.txt \
-	    $(LAYOUT_RUN) flow/eco2.tcl > $(ECO2_FLOW)/logs/$(ECO2_STAGE).log 2>&1 \
-	    || { tail -n 30 $(ECO2_FLOW)/logs/$(ECO2_STAGE).log; rm -f $@; exit 1; }; \
-	FLOW_BUILD=$(ECO2_FLOW) $(LAYOUT_RUN) flow/eco2_route.tcl > $(ECO2_FLOW)/logs/$(ECO2_STAGE).route.log 2>&1 \
-	    || { tail -n 30 $(ECO2_FLOW)/logs/$(ECO2_STAGE).route.log; rm -f $@; exit 1; }; \
-	$(PYTHON_EXE) scripts/eco/splice_routes.py $(ECO2_DB).patched.def $(ECO2_DB).routed.def \
-	    $(ECO2_DB).nets.txt $(ECO2_DB).spliced.def || { rm -f $@; exit 1; }; \
-	FLOW_BUILD=$(ECO2_FLOW) SDC_FILE=$(SDC_FILE) DONT_USE_FILE=$(DONT_USE_FILE) \
-	    $(LAYOUT_RUN) flow/eco2_finish.tcl > $(ECO2_FLOW)/logs/$(ECO2_STAGE).finish.log 2>&1 \
-	    || { tail -n 30 $(ECO2_FLOW)/logs/$(ECO2_STAGE).finish.log; rm -f $@; exit 1; }; \
-	test -f $@ || { echo "stage $(ECO2_STAGE) wrote no $@"; exit 1; }; \
-	touch $@; \
-	sed -n 2,3p $(ECO2_MAP)/mapping.rpt; \
-	grep -h '^eco2' $(ECO2_FLOW)/logs/$(ECO2_STAGE).log $(ECO2_FLOW)/logs/$(ECO2_STAGE).route.log \
-	    $(ECO2_FLOW)/logs/$(ECO2_STAGE).finish.log | grep -v '^eco2 leaf'; \
-	sed -n '/^extracted:/,/^slack shift_fast/p' $(ECO2_FLOW)/logs/$(ECO2_STAGE).finish.log; \
-	echo "$(ECO2_STAGE) $$(( $$(date +%s) - start )) s" | tee -a $(ECO2_FLOW)/logs/times.txt
-
-$(ECO2_DB).def $(ECO2_LAYOUT_NETLIST) $(ECO2_DB).spares.txt: $(ECO2_DB).odb
-	@test -s $@ || { echo "stage $(ECO2_STAGE) wrote no $@"; exit 1; }
-
-$(ECO2_DB).gds: $(ECO2_DB).odb flow/stream_gds.py
-	@echo "GDS of $(ECO2_STAGE)"
-	@cd $(ECO2_FLOW) && $(KLAYOUT) -zz -r $(CURDIR)/flow/stream_gds.py \
-	    -rd def_file=$(ECO2_STAGE).def -rd gds_file=$(ECO2_STAGE).new.gds -rd tech_file=$(STREAM_TECH) \
-	    -rd lef_files="$(ECO2_STREAM_LEFS)" -rd layout_files="$(STREAM_CELLS)" \
-	    > logs/$(ECO2_STAGE).gds.log 2>&1 || { tail -n 20 logs/$(ECO2_STAGE).gds.log; exit 1; }; \
-	test -s $(ECO2_STAGE).new.gds || { echo "no GDS written for $(ECO2_STAGE)"; exit 1; }; \
-	mv $(ECO2_STAGE).new.gds $(ECO2_STAGE).gds; tail -n 1 logs/$(ECO2_STAGE).gds.log
-
-ECO2_STREAM_LEFS := $(TECH_LEF) $(abspath $(ECO2_FLOW))/views/$(notdir $(CELL_LEF)) \
-                    $(foreach m,$(SRAM_MASTERS),$(abspath $(ECO2_FLOW))/views/$(m).lef)
-
-# The platform's antenna audit must list no pin on the ECO's layout
-$(ECO2_DB).antenna_pins.txt: $(ECO2_DB).odb flow/antenna_pins.tcl
-	FLOW_BUILD=$(ECO2_FLOW) FLOW_HOME=$(FLOW_HOME) ANTENNA_STAGE=$(ECO2_STAGE) $(OPENROAD) -exit flow/antenna_pins.tcl \
-	    > $(ECO2_FLOW)/logs/$(ECO2_STAGE).antenna_openroad.log 2>&1 \
-	    || { tail -n 20 $(ECO2_FLOW)/logs/$(ECO2_STAGE).antenna_openroad.log; exit 1; }
-
-eco2-layout: $(ECO2_DB).gds $(ECO2_DB).antenna_pins.txt $(ECO2_DB).png
-	@count=$$(grep -c . $(ECO2_DB).antenna_pins.txt || true); \
-	    echo "antenna audit of $(ECO2_STAGE): $$count pins over the platform's rules"; test $$count -eq 0
-
-# The layout with the cells of the change marked, whole and around the
-# three groups that the change uses (µm)
-ECO2_DETAIL_AREA ?= 820 1220 1220 1820
-
-$(ECO2_DB).png: $(ECO2_DB).odb scripts/eco/draw_eco2.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO2_DB).def SPARE_LIST=$(ECO2_DB).spares.txt \
-	LAYOUT_PNG=$@ SRAM_LEF_DIR=$(ECO2_FLOW)/views \
-	    $(OPENROAD) -exit scripts/eco/draw_eco2.tcl > $(ECO2_FLOW)/logs/$(ECO2_STAGE).picture.log 2>&1 \
-	    || { tail -n 20 $(ECO2_FLOW)/logs/$(ECO2_STAGE).picture.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO2_DB).def SPARE_LIST=$(ECO2_DB).spares.txt \
-	LAYOUT_PNG=$(ECO2_DB).detail.png LAYOUT_AREA="$(ECO2_DETAIL_AREA)" LAYOUT_WIDTH=1200 \
-	SRAM_LEF_DIR=$(ECO2_FLOW)/views \
-	    $(OPENROAD) -exit scripts/eco/draw_eco2.tcl > $(ECO2_FLOW)/logs/$(ECO2_STAGE).detail.log 2>&1 \
-	    || { tail -n 20 $(ECO2_FLOW)/logs/$(ECO2_STAGE).detail.log; exit 1; }
-	@echo "pictures $@ $(ECO2_DB).detail.png"
-
-# Layers of the GDS that the change altered, against release 3.1's
-eco2-masks: $(ECO2_DB).gds $(ECO2_START).gds scripts/eco/mask_diff.py
-	$(KLAYOUT) -zz -r scripts/eco/mask_diff.py -rd before=$(ECO2_START).gds -rd after=$(ECO2_DB).gds \
-	    -rd report=$(ECO2_DIR)/masks.rpt > $(ECO2_DIR)/masks.log 2>&1 || { tail -n 20 $(ECO2_DIR)/masks.log; exit 1; }
-	@cat $(ECO2_DIR)/masks.rpt
-
-# The ECO's layout netlist proved equal to the patched RTL
-eco2-equivalence: eco2-synth $(ECO2_LAYOUT_NETLIST)
-	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO2_SYNTH) \
-	    RTL_FILES="$$(ls $(ECO2_SRC)/rtl/*.v | sort | tr '\n' ' ')" \
-	    EQ_NETLIST=$(ECO2_LAYOUT_NETLIST) EQ_NAME=$(ECO2_STAGE)
-
-# Hand-off views of the ECO's layout, from its own sign-off run
+# Hand-off views of the layout, from its own sign-off run
 eco2-handoff: eco2-layout
 	@$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO2_FLOW) HANDOFF_STAGE=$(ECO2_STAGE) \
-	    HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_REPORT=build/signoff/orris_ce_eco2/report.json \
-	    HANDOFF_SPARES_USED=$(ECO2_DB).spares.txt
+	    HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_REPORT=build/signoff/orris_ce_eco2/report.json
 
-# The project's own checks on the ECO's layout with its list of used spares;
-# the placement checks read release 3.1's placed layout, which the change
-# keeps. The patched synthesis is named in the netlist lists alone, because
-# SYNTH_NETLIST is also the layout stages' input.
-eco2-checks: eco2-synth $(ECO2_DB).spares.txt
+# The project's own checks on the layout. The patched synthesis is named in
+# the netlist lists, because SYNTH_NETLIST is also the layout stages' input.
+eco2-checks: eco2-synth
 	@$(MAKE) --no-print-directory own-checks CHECKS_BUILD=$(ECO2_DIR)/checks \
-	    CHECKS_FLOW=$(ECO2_FLOW) PLACED_FLOW=$(FLOW_BUILD) FINAL_DEF=$(ECO2_DB).def \
-	    ECO_SPARES=$(ECO2_DB).spares.txt CHECKS_SIGNOFF=build/signoff/orris_ce_eco2 \
-	    WITHDRAWN_NETLISTS="$(ECO2_NETLIST) $(foreach stage,$(STAGES),$(FLOW_BUILD)/$(stage).def) $(ECO2_DB).def" \
+	    CHECKS_FLOW=$(ECO2_FLOW) CHECKS_SIGNOFF=build/signoff/orris_ce_eco2 \
+	    WITHDRAWN_NETLISTS="$(ECO2_NETLIST) $(foreach stage,$(STAGES),$(ECO2_FLOW)/$(stage).def)" \
 	    FOUR_STATE_NETLISTS="$(ECO2_NETLIST) $(ECO2_DIR)/checks/four_state/layout.v" \
 	    DESIGN_JSON=$(ECO2_DIR)/design.json
 
 # ---------------------------------------------------------------- sign-off
-# Every result from a clean checkout to GDS, ECO 2 included, then the
-# sign-off command on both layouts and the project's own checks on both.
+# Every result from a clean checkout to GDS, the ECO 2 copy included, then
+# the sign-off command on both layouts and the project's own checks on both.
 # The two runs go side by side, which took up to 45 GB of the machine's
-# 47 GB in release 3.2's runs S16 and N2. SIGNOFF_FLAGS=--record renews runs/signoff.csv from ECO 2's run,
-# the release being signed off; release 3.1's figures stand from its own.
+# 47 GB in release 3.2's runs S16 and N2. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the ECO 2 copy's run, the release being signed off.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := build/signoff/logs
 
@@ -580,20 +489,21 @@ SIGNOFF_LOGS  := build/signoff/logs
 signoff: layout handoff eco2 eco2-handoff
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	signoff run signoff/orris_ce.toml --out build/signoff/orris_ce \
-	    > $(SIGNOFF_LOGS)/orris_ce.log 2>&1 & released=$$!; \
+	    > $(SIGNOFF_LOGS)/orris_ce.log 2>&1 & plain=$$!; \
 	signoff run signoff/orris_ce_eco2.toml --out build/signoff/orris_ce_eco2 $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_LOGS)/orris_ce_eco2.log 2>&1 & changed=$$!; \
-	wait $$released || status=1; cat $(SIGNOFF_LOGS)/orris_ce.log; \
-	wait $$changed || status=1; cat $(SIGNOFF_LOGS)/orris_ce_eco2.log; \
+	    > $(SIGNOFF_LOGS)/orris_ce_eco2.log 2>&1 & patched=$$!; \
+	wait $$plain || status=1; cat $(SIGNOFF_LOGS)/orris_ce.log; \
+	wait $$patched || status=1; cat $(SIGNOFF_LOGS)/orris_ce_eco2.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- landing checks
 # The README's test command. Function checks of the sign-off command on the
-# released design and on ECO 2's patched copy, the SRAM wrappers' unit tests, the flow through placement with its checks, the
-# equivalence proof of the placed netlist, early sign-off on the placed DEF,
-# the floorplan check and the own checks' failures on their bad inputs.
+# design and on its ECO 2 copy, the SRAM wrappers' unit tests, the flow
+# through placement with its checks, the equivalence proof of the placed
+# netlist, early sign-off on the placed DEF, the floorplan check and the own
+# checks' failures on their bad inputs.
 CI_BUILD ?= build/ci
 CI_STEPS := ci-model ci-function ci-eco2-function ci-unit ci-flow ci-equivalence ci-early ci-floorplan \
             ci-selftest

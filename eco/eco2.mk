@@ -1,5 +1,5 @@
 # ============================================================================
-# eco2.mk  Tracking restart ECO: patched copy and restart runs
+# eco2.mk  Tracking restart: patched copy and its runs
 # ============================================================================
 
 ECO2_DIR      := build/eco2
@@ -39,7 +39,7 @@ eco2-src: $(ECO2_PATCH) eco/design_paths.py
 	    --root $(ECO2_SRC) --chain $(ECO2_CHAIN)
 
 # ---------------------------------------------------------------- restart runs
-# The patched testbench and cases against the released RTL and against the
+# The patched testbench and cases against the RTL without the patch and against the
 # patched RTL, built as sign-off builds the bench
 ECO2_KIT_VERILOG := $(CELL_DIR)/verilog
 ECO2_VERILATOR   ?= verilator
@@ -64,7 +64,7 @@ eco2-restart: eco2-src
 	    echo "eco2: the restart run passes on the patched RTL"; \
 	else echo "eco2: the restart run failed on the patched RTL"; exit 1; fi
 
-# Passes only when the restart run fails on the released RTL, which ignores
+# Passes only when the restart run fails on the RTL without the patch, which ignores
 # CTRL bit 3 and so shows no clear after the first restart write
 eco2-restart-released: eco2-src
 	$(call ECO2_RESTART_BUILD,.,$(ECO2_DIR)/restart_released)
@@ -73,8 +73,8 @@ eco2-restart-released: eco2-src
 	if grep -q '^BENCH FAIL' $(ECO2_DIR)/restart_released/run.log \
 	        && grep -q 'restart at idle: STATUS after the write: register 08 reads 00000000, expected 00000002' \
 	            $(ECO2_DIR)/restart_released/run.log; then \
-	    echo "eco2: the restart run fails on the released RTL, as it must"; \
-	else echo "eco2: the restart run did not fail on the released RTL with the missing clear"; exit 1; fi
+	    echo "eco2: the restart run fails on the RTL without the patch, as it must"; \
+	else echo "eco2: the restart run did not fail on the RTL without the patch with the missing clear"; exit 1; fi
 
 # ---------------------------------------------------------------- function checks
 eco2-function: eco2-src

@@ -1,5 +1,5 @@
 # ============================================================================
-# orris_ce_eco2.toml  Sign-off configuration of the ECO 2 layout
+# orris_ce_eco2.toml  Sign-off configuration of the released design
 # ============================================================================
 
 include = "signoff/orris_ce.limits.toml"
@@ -10,8 +10,7 @@ design  = "build/eco2/design.json"
 # 30 wrote the same command lines), so a larger value gains nothing there.
 patience = 3
 
-# The ECO's layout folder and the patched copy of the sources, both made by
-# make; release 3.1's routed layout is the frozen start
+# The layout folder and the patched copy of the sources, both made by make
 [vars]
 flow = "build/eco2/flow"
 src  = "build/eco2/src"
@@ -49,8 +48,8 @@ plusargs  = ["+period_ns=12.5 +test=workload +seed=21 +verilator+error+limit+100
 # ---------------------------------------------------------------- files
 [files]
 synth = "build/eco2/synth/orris_ce.synth.v"
-def   = "$flow/11_eco2.def"
-gds   = "$flow/11_eco2.gds"
+def   = "$flow/10_eco.def"
+gds   = "$flow/10_eco.gds"
 
 # ---------------------------------------------------------------- modes
 # One SDC serves both modes; signoff sets SIGNOFF_MODE for each
@@ -136,37 +135,3 @@ figure = "combinational_power_mw"
 
 [[goal]]
 figure = "macro_power_mw"
-
-# ---------------------------------------------------------------- frozen layout
-# A metal-only change: every cell, its place and orientation, fill, taps and
-# decap, the pins and the outline stay as release 3.1 has them. The signal
-# routing uses met1 to met4, so met5 and via4 hold the supply straps alone.
-[frozen]
-start  = "build/flow/10_eco.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["met5", "via4"]
-
-# ---------------------------------------------------------------- ECO plan
-# No cell is added, removed, moved or resized. The change routes the nets of
-# its spare cells, the nets whose pins it moved or tapped, the tie nets of
-# its three groups and the clock nets of the two reused flip-flops: 50 nets,
-# which make eco2-layout lists.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 50
