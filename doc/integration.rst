@@ -246,7 +246,8 @@ Reset           Minimum length  Effect
 ``core_rst_n``  120 ns          Resets the core and the register file, and through its
                                 copies the FIFO's write side and the handshake's
                                 register side. After it the block clears ``u_gain`` and
-                                ``u_prior`` (256 cycles) before it accepts a window.
+                                ``u_prior`` (STATUS.clearing, Orris-CE interface,
+                                section 4.3) before it accepts a window.
 ``smp_rst_n``   100 ns          Resets the capture unit and the FIFO's write side. The
                                 core flushes the FIFO and drops a partial window.
 ``reg_rst_n``   120 ns          Resets the handshake's register side. The core drops a
@@ -505,7 +506,8 @@ Pins                                      unchanged
 ========================================  ==========================================
 
 Software that wrote 1 to bit 3 of CTRL, reserved up to release 3.1, now
-starts a restart, and STATUS then reads ``clearing`` for 259 core cycles.
+starts a restart, and STATUS then reads ``clearing`` for as long as after
+a core reset (Orris-CE interface, section 4.3).
 The routing of the change's nets is new, so a top level reads release
 3.2's hand-off views (``make eco2-handoff``, written to
 ``build/eco2/handoff/``) and times again with them. The GDS differs from

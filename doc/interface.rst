@@ -62,7 +62,8 @@ Ports                              Input       Output
 ==============
 
 A sample is present in a ``smp_clk`` cycle with ``smp_valid`` high, about
-one cycle in four (7.56 MS/s). ``smp_i``, ``smp_q``, ``smp_hdr`` and
+one cycle in four (7.56 MS/s). The spacing is free, and samples may come in
+consecutive cycles. ``smp_i``, ``smp_q``, ``smp_hdr`` and
 ``smp_mode`` are looked at only in such cycles. ``smp_hdr`` is high with the
 first sample of a PN guard, and ``smp_mode`` is valid with it.
 
@@ -80,9 +81,15 @@ PN945    945     256     guard samples 689..944
 The sample with ``smp_hdr`` is guard sample 0, and the samples that follow
 are counted up from it. Guard samples G-L to G-1 form the window y(0) to
 y(L-1). Every other sample is ignored. The window's samples go to the core
-through the sample FIFO, and its first sample carries the mode. When the
-last window sample has been written into the observation memory, the
-window is complete and its frame starts as soon as the sequencer is free.
+through the sample FIFO, and its first sample carries the mode. A sample
+reaches the core two ``smp_clk`` cycles after the edge that samples it
+(input and FIFO word registers) and then three or four ``core_clk`` cycles
+later (the Gray pointer's synchronizer and its register), or five where the
+synchronizer resolves late. The enable, the banks and the clearing are
+judged when a window's first sample reaches the core. At 100 MHz the last
+window sample is written into the observation memory 107 to 116 ns after
+its ``smp_clk`` edge. The window is then complete, and its frame starts as
+soon as the sequencer is free.
 When the mode is forced, counting follows the forced mode's G and L,
 whatever the frame on the input is. A forced PN945 on a PN420 frame
 therefore takes guard samples 689 to 944 of the forced count, which lie in
@@ -110,7 +117,8 @@ as a 16-bit two's complement I in bits 31:16 and Q in bits 15:0. The unit is
 A frame completes when its tap 255 is transferred. FRAMES then counts up,
 and LATENCY is loaded with the number of ``core_clk`` cycles from the write
 of the window's last sample to that transfer. With ``eq_ready`` held high,
-LATENCY is below 40,000 for every frame.
+LATENCY is below 40,000 for every frame that starts when its window is
+complete. A frame whose window waits for the sequencer counts the wait too.
 
 4 Register port
 ===============
@@ -198,10 +206,10 @@ tap of value 1 (the Orris-CE specification, section 3.10). A seed is the
 LFSR state that gives chip index 0 (the Orris-CE specification, section 4).
 
 STATUS.busy is high from a frame's start to its completion. STATUS.clearing
-is high after a core reset while ``u_gain`` and ``u_prior`` are being
-cleared (256 core cycles). A bank is in use from the first sample of the
-window written into it until its frame completes, or until the window is
-abandoned or flushed.
+is high for 259 core cycles after a core reset ends, in which the sequencer
+writes zero to the 256 words of ``u_gain`` and ``u_prior``. A bank is in
+use from the first sample of the window written into it until its frame
+completes, or until the window is abandoned or flushed.
 
 FRAMES, DROPPED and ABANDONED count up by one and wrap at 2^32. A window is
 counted in DROPPED when its first sample finds both banks in use while the
@@ -268,7 +276,8 @@ correct.
    * - New header before the window is complete
      - The partial window is abandoned and never processed. Its bank is
        freed, and ABANDONED counts up when the new window's first sample
-       reaches the core. If the new header comes before guard sample G-L,
+       reaches the core. The new window's first sample finds that bank
+       free. If the new header comes before guard sample G-L,
        nothing of the old window was sent and nothing is counted.
    * - Window whose first sample finds both banks in use
      - The whole window is discarded and DROPPED counts up, even if a bank
@@ -310,16 +319,20 @@ ports is listed below.
      - Effect
    * - ``core_rst_n``
      - The core returns to its reset state, with registers and counters at
-       their reset values. While the core is in reset, ``eq_valid`` is 0,
-       samples are dropped at the FIFO's write side and ``reg_ack`` is
-       withheld. A frame in progress is lost. A stream cut by the reset is
+       their reset values. While the core is in reset, ``eq_valid`` is 0 and
+       samples are dropped at the FIFO's write side. ``reg_ack`` is low from
+       the third ``reg_clk`` edge after ``core_rst_n`` falls, and an
+       acknowledge at the first two edges answers an access executed before
+       the reset. A frame in progress is lost. A stream cut by the reset is
        not completed, and no ``eq_last`` is sent for it. After the reset the
        sequencer clears ``u_gain`` and ``u_prior`` (STATUS.clearing), and
        windows are not accepted until the clearing has ended. The core
        sends mode_src (reset value 0) to the capture unit, and the capture
        unit ignores ``smp_hdr`` until it has received it. Samples of a
        window that was in flight at the reset are discarded up to the next
-       window's first sample.
+       window's first sample. A guard whose header was sampled before the
+       reset is not captured, even where its window begins after the
+       clearing.
    * - ``smp_rst_n``
      - The capture unit and the FIFO's write side are reset. The core side
        flushes the FIFO, and a partial window is dropped and its bank freed
@@ -340,7 +353,10 @@ ports is listed below.
 ---------------------------
 
 A core reset during a register access clears only the crossing's state.
-If ``reg_ack`` was high, it falls while the core is in reset. If
+``reg_ack`` is low from the third ``reg_clk`` edge after ``core_rst_n``
+falls. An acknowledge at the first two edges answers an access that the
+core executed before the reset, and the reset then undoes a write so
+acknowledged. If
 ``reg_req`` is still high once the core reset has ended on both sides of
 the crossing, the access is issued again, executed on the reset register
 file and acknowledged. A write is therefore executed once after the reset
