@@ -149,7 +149,11 @@ The findings of both reviews are listed in the following table.
      - Only the crossing's state is cleared; a request still high after
        the core reset has ended on both sides is issued again and
        acknowledged.
-     - Bench ``test=reset_core`` (request held across the reset).
+     - Bench ``test=reset_core``, whose request is held across core resets
+       of four phases and lengths, with ``reg_ack`` required low from the
+       third ``reg_clk`` edge and the write read back; the register unit's
+       testbench (``tb/unit/regs_tb.sv``), which sweeps the reset's phase
+       and length against a held write.
    * - S4
      - Hold on crossing paths is never checked for the scan capture cycle,
        when all trees run from ``core_clk``.
