@@ -130,6 +130,84 @@ module regs_tb;
         end
     endtask
 
+    function automatic string lane_note(input integer unit);
+        if (unit)
+            return " at twelve lanes";
+        return "";
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Core reset window
+    // ------------------------------------------------------------------------
+
+    // Rising reg_clk edges are counted from the fall of core_rst_n, and an
+    // edge at the same instant is not counted because it samples a
+    // metastable value. The window closes at the second edge after the
+    // release, before which the register side cannot have seen it.
+    reg        core_window    = 1'b0;
+    real       reset_start    = 0.0;
+    real       release_time   = 0.0;
+    integer    reset_edges    = 0;
+    integer    release_edges  = 0;
+    reg        req_at_release = 1'b0;
+    reg  [1:0] sync_late      = 2'b00;
+    reg  [1:0] window_failed  = 2'b00;
+    real       ack_rise_time [0:1];
+    wire [1:0] acks = {reg_ack_12, reg_ack};
+    integer    unit;
+
+    always @(negedge core_rst_n) begin
+        core_window   = 1'b1;
+        reset_start   = $realtime;
+        reset_edges   = 0;
+        release_edges = 0;
+        window_failed = 2'b00;
+    end
+
+    always @(posedge core_rst_n) begin
+        release_time = $realtime;
+    end
+
+    always @(posedge reg_clk) begin
+        if (core_window & ~core_rst_n & ($realtime > reset_start))
+            reset_edges = reset_edges + 1;
+        if (core_window & core_rst_n & ($realtime > release_time))
+            release_edges = release_edges + 1;
+    end
+
+    always @(posedge reg_ack) begin
+        ack_rise_time[0] = $realtime;
+    end
+
+    always @(posedge reg_ack_12) begin
+        ack_rise_time[1] = $realtime;
+    end
+
+    // reg_ack may answer an access executed before the reset up to the
+    // second edge, and must be low from the third. The synchronizer model
+    // can keep its first stage for one edge after a change, so one more
+    // edge is allowed where its first stage had not taken the reset at the
+    // first edge. That is the model's only extra delay.
+    always @(negedge reg_clk) begin
+        if (core_window) begin
+            if (reset_edges == 1 && release_edges == 0) begin
+                sync_late[0] = dut.u_core_reset_sync.stage1;
+                sync_late[1] = dut_12.u_core_reset_sync.stage1;
+            end
+            for (unit = 0; unit < 2; unit = unit + 1) begin
+                if (acks[unit] && reset_edges >= 3 + sync_late[unit] && !window_failed[unit]) begin
+                    fail($sformatf("reg_ack%s high after reg_clk edge %0d of a core reset (%0d after its release)",
+                                   lane_note(unit), reset_edges, release_edges));
+                    window_failed[unit] = 1'b1;
+                end
+            end
+            if (release_edges >= 2) begin
+                req_at_release = reg_req;
+                core_window    = 1'b0;
+            end
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Protocol monitor
     // ------------------------------------------------------------------------
@@ -148,26 +226,14 @@ module regs_tb;
     always @(posedge reg_clk) begin
         if (reg_ack & ~ack_last & ~req_last)
             fail("reg_ack rose without a request");
-        if (ack_last & ~reg_ack & req_last & reg_pin_n & pin_last)
+        if (ack_last & ~reg_ack & req_last & reg_pin_n & pin_last & ~core_window)
             fail("reg_ack fell while reg_req was high");
         if (reg_ack & ack_last & (reg_rdata != rdata_held))
             fail("reg_rdata changed while reg_ack was high");
-        if (reg_ack & ~ack_last & core_reset_seen)
-            fail("reg_ack rose while the core was in reset");
         rdata_held <= reg_rdata;
         ack_last   <= reg_ack;
         req_last   <= reg_req;
         pin_last   <= reg_pin_n;
-    end
-
-    // An access that the core finished just before its reset may still be
-    // acknowledged until the register side has seen the reset, four edges
-    // at most; after that reg_ack must stay low.
-    real core_reset_start = 0.0;
-    wire core_reset_seen = ~core_pin_n && ($realtime - core_reset_start > 4 * 2 * REG_HALF);
-
-    always @(negedge core_pin_n) begin
-        core_reset_start = $realtime;
     end
 
     // mode_send pulses
@@ -183,6 +249,7 @@ module regs_tb;
     // ------------------------------------------------------------------------
 
     reg [31:0] read_value;
+    reg [31:0] read_value_12;
     reg        host_abort = 1'b0;
 
     task automatic access(input bit write, input [5:0] addr, input [31:0] data);
@@ -206,7 +273,8 @@ module regs_tb;
                     access_max = wait_cycles;
                 if (wait_cycles < access_min)
                     access_min = wait_cycles;
-                read_value = reg_rdata;
+                read_value    = reg_rdata;
+                read_value_12 = reg_rdata_12;
                 reg_req   <= 1'b0;
                 reg_we    <= $urandom;
                 reg_addr  <= $urandom;
@@ -263,6 +331,117 @@ module regs_tb;
         end
     endtask
 
+    // Holds reg_req for hold cycles after the first reg_ack, then lowers it
+    // at the next reg_ack, which a core reset in between may have delayed
+    task automatic held_access(input bit write, input [5:0] addr, input [31:0] data,
+                               input integer hold);
+        integer wait_cycles;
+        begin
+            @(negedge reg_clk);
+            reg_req   <= 1'b1;
+            reg_we    <= write;
+            reg_addr  <= addr;
+            reg_wdata <= data;
+
+            wait_cycles = 0;
+            do begin
+                @(negedge reg_clk);
+                wait_cycles = wait_cycles + 1;
+            end while (!(reg_ack & reg_ack_12) && wait_cycles < 200);
+            repeat (hold) @(negedge reg_clk);
+            while (!(reg_ack & reg_ack_12) && wait_cycles < 400) begin
+                @(negedge reg_clk);
+                wait_cycles = wait_cycles + 1;
+            end
+            if (!(reg_ack & reg_ack_12))
+                fail($sformatf("no reg_ack for held address %h", addr));
+
+            read_value    = reg_rdata;
+            read_value_12 = reg_rdata_12;
+            reg_req   <= 1'b0;
+            reg_we    <= $urandom;
+            reg_addr  <= $urandom;
+            reg_wdata <= $urandom;
+            wait_cycles = 0;
+            do begin
+                @(negedge reg_clk);
+                wait_cycles = wait_cycles + 1;
+            end while ((reg_ack | reg_ack_12) && wait_cycles < 200);
+            if (wait_cycles >= 200)
+                fail("reg_ack stuck high");
+        end
+    endtask
+
+    // A core reset of the given length falls delay ns after reg_req rises.
+    // An access still requested when the window closes is issued again on
+    // the reset register file. One that the host ended before, on an answer
+    // from before the reset, leaves the state that the reset made, and a
+    // read returns the value before it. Kinds: write TAPS, write LAMBDA,
+    // read LAMBDA.
+    task automatic reset_across_access(input integer kind, input integer hold,
+                                       input real delay, input real length);
+        reg        write;
+        reg [5:0]  addr;
+        reg [31:0] data;
+        reg [31:0] value_before;
+        reg [31:0] value_after;
+        reg [31:0] seen [0:1];
+        reg [31:0] expected;
+        reg  [1:0] answered_after;
+        string     name;
+        integer    i;
+        begin
+            case (kind)
+                0: begin
+                    write = 1'b1; addr = 6'h01; data = 32'd5;
+                    value_before = 32'd16; value_after = 32'd5;
+                end
+                1: begin
+                    write = 1'b1; addr = 6'h03; data = 32'h00001234;
+                    value_before = 32'h0000F000; value_after = 32'h00001234;
+                end
+                default: begin
+                    write = 1'b0; addr = 6'h03; data = 32'd0;
+                    value_before = 32'h00000777; value_after = 32'h0000F000;
+                end
+            endcase
+            write_reg(6'h03, 32'h00000777);
+
+            fork
+                begin
+                    @(posedge reg_req);
+                    #(delay);
+                    core_pin_n = 1'b0;
+                    #(length);
+                    core_pin_n = 1'b1;
+                end
+                held_access(write, addr, data, hold);
+            join
+            wait (core_rst_n && !core_window);
+            for (i = 0; i < 2; i = i + 1)
+                answered_after[i] = ack_rise_time[i] > release_time;
+
+            if (write)
+                access(1'b0, addr, 32'd0);
+            seen[0] = read_value;
+            seen[1] = read_value_12;
+
+            for (i = 0; i < 2; i = i + 1) begin
+                if (write)
+                    name = "write to";
+                else
+                    name = "read of";
+                name = $sformatf("%s %h%s, core reset of %0.0f ns at %0.0f ns, hold %0d",
+                                 name, addr, lane_note(i), length, delay, hold);
+                expected = req_at_release ? value_after : value_before;
+                if (req_at_release && !answered_after[i])
+                    fail($sformatf("%s: not acknowledged again after the reset", name));
+                if (seen[i] !== expected)
+                    fail($sformatf("%s: read %h, expected %h", name, seen[i], expected));
+            end
+        end
+    endtask
+
     task automatic pulse_counters(input integer drops, input integer abandons);
         integer n;
         begin
@@ -284,6 +463,10 @@ module regs_tb;
 
     integer seed;
     integer k;
+    integer kind;
+    integer hold;
+    real    delay;
+    real    reset_length;
     integer sends_before;
     reg [31:0] lambda_now;
     real    start_ns;
@@ -402,6 +585,19 @@ module regs_tb;
         if (sends - sends_before != 1)
             fail("no mode send for a CTRL write after core reset");
 
+        // Core reset across a held access
+        // The host lowers reg_req at the first reg_ack, or 40 cycles later.
+        // Steps of 5 ns move the reset against both clocks and never meet
+        // a rising reg_clk edge.
+        for (hold = 0; hold <= 40; hold = hold + 40) begin
+            for (reset_length = 120.0; reset_length < 500.0; reset_length = reset_length + 280.0) begin
+                for (kind = 0; kind < 3; kind = kind + 1) begin
+                    for (delay = 1.0; delay < (hold ? 2000.0 : 500.0); delay = delay + 5.0)
+                        reset_across_access(kind, hold, delay, reset_length);
+                end
+            end
+        end
+
         // Register reset alone in mid-access
         access(1'b0, 6'h03, 32'd0);
         lambda_now = read_value;
@@ -458,7 +654,7 @@ module regs_tb;
     end
 
     initial begin
-        #2000000;
+        #20000000;
         $display("UNIT FAIL watchdog");
         $finish;
     end
