@@ -41,6 +41,39 @@ def lfsr_state_is_chip_window():
         assert om.lfsr_chips(mode, state, 50) == chips[100:150]
 
 
+# Phase-zero guards of the DTMB framing standard: the header's first chips,
+# the recurrence c[k + n] = XOR of c[k + t] over the taps t, the seed that
+# gives chip index 0 and the guard sample that carries it
+STANDARD_GUARDS = (
+    (om.PN420, 255, (1, 0, 1, 1, 0, 0, 0, 0), (0, 2, 3, 7), 0x0D, 0),
+    (om.PN945, 511, (1, 1, 1, 1, 1, 0, 1, 1, 1), (0, 1, 2, 7), 0x063, 434),
+)
+
+
+@check
+def standard_headers():
+    faults = []
+    for mode, period, first, taps, seed, start in STANDARD_GUARDS:
+        name = "PN420" if mode == om.PN420 else "PN945"
+        header = list(first)
+        while len(header) < 2 * period:
+            k = len(header) - len(first)
+            header.append(sum(header[k + t] for t in taps) & 1)
+        assert header[:period] == header[period:]
+        assert all(header[p:p + period] != header[:period] for p in range(1, period))
+        assert start == om.GUARD_LEN[mode] - om.WINDOW_LEN[mode] - 255
+
+        chips = om.lfsr_chips(mode, seed, 2 * period)
+        if chips[:period] != chips[period:] or any(chips[p:p + period] == chips[:period] for p in range(1, period)):
+            faults.append("%s period is not %d" % (name, period))
+        guard = [chips[(q - start) % period] for q in range(period)]
+        differ = sum(a != b for a, b in zip(guard, header))
+        if differ:
+            faults.append("%s header differs in %d of %d chips, first chips %s" % (
+                name, differ, period, "".join(map(str, guard[:len(first)]))))
+    assert not faults, "; ".join(faults)
+
+
 @check
 def only_pn420_delay_255_aliases():
     for mode in (om.PN420, om.PN945):
@@ -284,9 +317,9 @@ def main():
         try:
             function()
             print("PASS %s" % function.__name__)
-        except AssertionError:
+        except AssertionError as error:
             failed += 1
-            print("FAIL %s" % function.__name__)
+            print("FAIL %s%s" % (function.__name__, ": %s" % error if str(error) else ""))
     if args.widths:
         for name, bits in widths().items():
             print("magnitude bits %-10s %d" % (name, bits))
