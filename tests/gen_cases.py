@@ -180,7 +180,7 @@ def case_resets():
 
 
 def case_silent():
-    rng = np.random.default_rng(1020)
+    rng = np.random.default_rng(1763)
     paths = random_paths(rng, 5, 8.0, limit=255)
     return [frame(om.PN420, paths, rng, noise=0.3, lam=0)]
 
