@@ -32,9 +32,10 @@ def transmitted_guard(mode, seed):
     return np.array([1 - 2 * chips[(q - start) % period] for q in range(guard)])
 
 
-def guard_samples(mode, seed, paths, noise, rng):
+def guard_samples(mode, seed, paths, noise, rng, chips=None):
     """Received guard: paths = {delay: complex gain}, nothing before the guard."""
-    chips = transmitted_guard(mode, seed)
+    if chips is None:
+        chips = transmitted_guard(mode, seed)
     guard = len(chips)
     y = np.zeros(guard, dtype=complex)
     for delay, gain in paths.items():
@@ -73,9 +74,9 @@ def drift(paths, frame, rate):
 
 def frame(pin_mode, paths, rng, noise=4.0, mode_src=0, taps=16, iterations=6,
           lam=0xF000, seed420=0x01, seed945=0x001, enable=1,
-          body=BODY_LEN, write_in_guard=False, dropped=False):
+          body=BODY_LEN, write_in_guard=False, dropped=False, chips=None):
     seed = om.clamp_seed420(seed420) if pin_mode == om.PN420 else om.clamp_seed945(seed945)
-    guard = guard_samples(pin_mode, seed, paths, noise, rng)
+    guard = guard_samples(pin_mode, seed, paths, noise, rng, chips)
     return {
         "pin_mode": pin_mode, "mode_src": mode_src, "enable": enable,
         "taps": taps, "iterations": iterations, "lambda": lam,
@@ -236,6 +237,49 @@ def case_ghost():
     return frames
 
 
+# Standard case: phase-zero guards of the DTMB framing standard, written out
+# from the standard's chip recurrence c[k + n] = XOR of c[k + t] over the taps
+# t and the header's first chips, so that the model's generator is not used
+STANDARD_HEADERS = {
+    om.PN420: ((1, 0, 1, 1, 0, 0, 0, 0), (0, 2, 3, 7)),
+    om.PN945: ((1, 1, 1, 1, 1, 0, 1, 1, 1), (0, 1, 2, 7)),
+}
+STANDARD_SEED420 = 0x0D
+STANDARD_SEED945 = 0x063
+STANDARD_ERROR_DB = -30.0
+
+
+def standard_guard(mode):
+    first, taps = STANDARD_HEADERS[mode]
+    chips = list(first)
+    while len(chips) < om.GUARD_LEN[mode]:
+        k = len(chips) - len(first)
+        chips.append(sum(chips[k + t] for t in taps) & 1)
+    return np.array([1 - 2 * c for c in chips])
+
+
+def case_standard():
+    rng = np.random.default_rng(13)
+    channels = [
+        (om.PN420, {0: 480.0 - 200.0j, 37: -310.0 + 160.0j}),
+        (om.PN945, {0: 400.0 + 300.0j, 18: -250.0 + 480.0j, 141: 120.0 - 90.0j}),
+        (om.PN420, {3: -480.0 + 480.0j, 60: 300.0 + 20.0j, 131: -90.0 - 240.0j, 254: 150.0 + 70.0j}),
+        (om.PN945, {0: 350.0 - 480.0j, 77: -420.0 - 100.0j, 200: 200.0 + 260.0j, 255: -130.0 + 40.0j}),
+    ]
+    return [frame(mode, paths, rng, noise=0.0, taps=16, iterations=5, lam=0,
+                  seed420=STANDARD_SEED420, seed945=STANDARD_SEED945, chips=standard_guard(mode))
+            for mode, paths in channels]
+
+
+def stream_error_db(trace, paths):
+    """Error of the streamed taps against 16 h, in dB of the power of 16 h."""
+    taps = np.array([complex(om.to_signed(w >> 16, 16), om.to_signed(w, 16)) for w in trace["words"]])
+    truth = np.zeros(om.DELAYS, dtype=complex)
+    for delay, gain in paths.items():
+        truth[delay] = 16 * gain
+    return 10 * np.log10(np.sum(np.abs(taps - truth) ** 2) / np.sum(np.abs(truth) ** 2))
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -251,6 +295,7 @@ CASES = {
     "clamp": case_clamp,
     "fullscale": case_fullscale,
     "ghost": case_ghost,
+    "standard": case_standard,
 }
 
 
@@ -347,6 +392,16 @@ def check_case(name, frames, records, lanes):
             assert tap == (target[0] + 1, target[1] + 1)
         assert vanished[3:5] == [(0, 0), (0, 0)] and steady[9:11] == [x, x]
         assert vanished[2] != (0, 0) and steady[8] != x
+    if name == "standard":
+        for k, (fr, tr) in enumerate(zip(frames, traces)):
+            assert (tr["taps"], tr["iterations"], tr["lambda"]) == (16, 5, 0)
+            assert 2 <= len(fr["paths"]) <= 4
+            assert all(max(abs(g.real), abs(g.imag)) <= 480 for g in fr["paths"].values())
+            error = stream_error_db(tr, fr["paths"])
+            print("standard frame %d %s: %.1f dB against 16 h" % (
+                k, "PN420" if tr["mode"] == om.PN420 else "PN945", error))
+            assert error <= STANDARD_ERROR_DB
+        assert {tr["mode"] for tr in traces} == {om.PN420, om.PN945}
     if name == "workload":
         assert all(tr is not None and tr["iterations"] == cap for tr in traces)
         assert len(frames[0]["paths"]) == 16 and 0 in frames[0]["paths"] and 255 in frames[0]["paths"]

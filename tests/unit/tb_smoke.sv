@@ -79,13 +79,33 @@ module tb_smoke;
     // Stream check
     // ========================================================================
 
-    reg [31:0] expect_words [0:256*8-1];
-    reg [23:0] guard_words  [0:945*8-1];
+    localparam MAX_FRAMES = 16;
+
+    reg [31:0] expect_words [0:256*MAX_FRAMES-1];
+    reg [23:0] guard_words  [0:945*MAX_FRAMES-1];
+    reg [31:0] frame_words  [0:2*MAX_FRAMES];
     integer    mode_cfg, seed_cfg, guard_len, frame_count;
+    integer    expect_count;
+    bit        committed;
     integer    word_index = 0;
     integer    errors = 0;
     integer    last_sample_cycle = 0;
     integer    worst = 0;
+
+    // Configuration of one frame of a committed case, CTRL last
+    task automatic frame_config(input integer f);
+        reg [31:0] word_a;
+        reg [31:0] word_b;
+        reg [31:0] unused;
+        word_a = frame_words[1 + 2 * f];
+        word_b = frame_words[2 + 2 * f];
+        reg_access(1'b1, 6'h01, {27'd0, word_a[8:4]}, unused);
+        reg_access(1'b1, 6'h02, {29'd0, word_a[11:9]}, unused);
+        reg_access(1'b1, 6'h03, {16'd0, word_a[31:16]}, unused);
+        reg_access(1'b1, 6'h04, {24'd0, word_b[7:0]}, unused);
+        reg_access(1'b1, 6'h05, {23'd0, word_b[24:16]}, unused);
+        reg_access(1'b1, 6'h00, {29'd0, word_a[3:2], word_a[14]}, unused);
+    endtask
 
     always @(posedge core_clk) begin
         if (core_rst_n && eq_valid && eq_ready) begin
@@ -155,17 +175,49 @@ module tb_smoke;
         integer f;
         integer p;
         integer k;
+        integer offset;
+        integer body_len;
+        bit     pin_mode;
         reg [31:0] value;
         if (!$value$plusargs("case=%s", prefix)) begin
             $display("FAIL no +case prefix");
             $finish;
         end
-        fd = $fopen({prefix, ".cfg"}, "r");
-        if (fd == 0 || $fscanf(fd, "%d %d %d %d", mode_cfg, seed_cfg, guard_len, frame_count) != 4) begin
-            $display("FAIL cannot read %s.cfg", prefix);
-            $finish;
+        // A committed case of tests/cases gives every frame's registers,
+        // mode and body length; the top-level testbench's guard writes and
+        // dropped windows are not played here.
+        committed = $test$plusargs("committed");
+        if (committed) begin
+            fd = $fopen({prefix, ".frames.hex"}, "r");
+            if (fd == 0) begin
+                $display("FAIL cannot read %s.frames.hex", prefix);
+                $finish;
+            end
+            $fclose(fd);
+            $readmemh({prefix, ".frames.hex"}, frame_words);
+            frame_count = frame_words[0];
+            if (frame_count < 1 || frame_count > MAX_FRAMES) begin
+                $display("FAIL %0d frames, at most %0d can be played", frame_count, MAX_FRAMES);
+                $finish;
+            end
+            expect_count = 0;
+            for (f = 0; f < frame_count; f = f + 1) begin
+                value = frame_words[1 + 2 * f];
+                if (value[13] || value[15]) begin
+                    $display("FAIL frame %0d writes CTRL in its guard or is dropped, which only the top-level testbench plays", f);
+                    $finish;
+                end
+                expect_count = expect_count + value[12];
+            end
+        end else begin
+            fd = $fopen({prefix, ".cfg"}, "r");
+            if (fd == 0 || $fscanf(fd, "%d %d %d %d", mode_cfg, seed_cfg, guard_len, frame_count) != 4) begin
+                $display("FAIL cannot read %s.cfg", prefix);
+                $finish;
+            end
+            $fclose(fd);
+            expect_count = frame_count;
         end
-        $fclose(fd);
         $readmemh({prefix, ".smp.hex"}, guard_words);
         $readmemh({prefix, ".exp.hex"}, expect_words);
 
@@ -175,11 +227,15 @@ module tb_smoke;
         reg_rst_n  = 1'b1;
 
         // Configuration
-        reg_access(1'b1, 6'h01, 32'd16, value);
-        reg_access(1'b1, 6'h02, 32'd6, value);
-        reg_access(1'b1, 6'h04, (mode_cfg == 0) ? seed_cfg : 32'h01, value);
-        reg_access(1'b1, 6'h05, (mode_cfg == 1) ? seed_cfg : 32'h001, value);
-        reg_access(1'b1, 6'h00, 32'h1, value);
+        if (committed) begin
+            frame_config(0);
+        end else begin
+            reg_access(1'b1, 6'h01, 32'd16, value);
+            reg_access(1'b1, 6'h02, 32'd6, value);
+            reg_access(1'b1, 6'h04, (mode_cfg == 0) ? seed_cfg : 32'h01, value);
+            reg_access(1'b1, 6'h05, (mode_cfg == 1) ? seed_cfg : 32'h001, value);
+            reg_access(1'b1, 6'h00, 32'h1, value);
+        end
         reg_access(1'b0, 6'h0F, 32'd0, value);
         if (value !== 32'h4F434501) begin
             $display("MISMATCH ID %08x", value);
@@ -191,22 +247,38 @@ module tb_smoke;
             k = k + 1;
         end while (value[1] && k < 100);
 
-        // Guards, one symbol every four sample clocks, then a zero body
+        // Guards, one symbol every four sample clocks, then a zero body.
+        // A committed case's next frame is configured after the body, by
+        // which time the frame before has latched its own configuration.
+        offset = 0;
         for (f = 0; f < frame_count; f = f + 1) begin
+            if (committed) begin
+                if (f > 0)
+                    frame_config(f);
+                value     = frame_words[1 + 2 * f];
+                pin_mode  = value[0];
+                value     = frame_words[2 + 2 * f];
+                body_len  = 20 * value[15:8];
+                guard_len = pin_mode ? 945 : 420;
+            end else begin
+                pin_mode  = mode_cfg[0];
+                body_len  = 3780;
+            end
             for (p = 0; p < guard_len; p = p + 1) begin
                 repeat (3) @(negedge smp_clk);
                 smp_valid <= 1'b1;
                 smp_hdr   <= (p == 0);
-                smp_mode  <= mode_cfg[0];
-                smp_i     <= guard_words[f * guard_len + p][23:12];
-                smp_q     <= guard_words[f * guard_len + p][11:0];
+                smp_mode  <= pin_mode;
+                smp_i     <= guard_words[offset + p][23:12];
+                smp_q     <= guard_words[offset + p][11:0];
                 @(negedge smp_clk);
                 smp_valid <= 1'b0;
                 smp_hdr   <= 1'b0;
                 if (p == guard_len - 1)
                     last_sample_cycle = core_cycle;
             end
-            for (p = 0; p < 3780; p = p + 1) begin
+            offset = offset + guard_len;
+            for (p = 0; p < body_len; p = p + 1) begin
                 repeat (3) @(negedge smp_clk);
                 smp_valid <= 1'b1;
                 smp_i     <= 12'd0;
@@ -215,12 +287,12 @@ module tb_smoke;
                 smp_valid <= 1'b0;
             end
         end
-        wait (word_index == 256 * frame_count);
+        wait (word_index == 256 * expect_count);
         repeat (20) @(posedge core_clk);
 
         reg_access(1'b0, 6'h09, 32'd0, value);
         $display("FRAMES register %0d", value);
-        if (value != frame_count) begin
+        if (value != expect_count) begin
             $display("MISMATCH FRAMES %0d", value);
             errors = errors + 1;
         end
@@ -228,7 +300,7 @@ module tb_smoke;
         $display("LATENCY register %0d", value);
 
         if (errors == 0)
-            $display("PASS smoke LANES=%0d, %0d frames, worst %0d cycles", LANES, frame_count, worst);
+            $display("PASS smoke LANES=%0d, %0d frames, worst %0d cycles", LANES, expect_count, worst);
         else
             $display("FAIL smoke LANES=%0d, %0d mismatches", LANES, errors);
         $finish;
