@@ -500,7 +500,7 @@ signoff: layout handoff eco2 eco2-handoff
 
 # ---------------------------------------------------------------- landing checks
 # The README's test command. Function checks of the sign-off command on the
-# design and on its ECO 2 copy, the SRAM wrappers' unit tests, the flow
+# design and on its ECO 2 copy, the unit tests, the flow
 # through placement with its checks, the equivalence proof of the placed
 # netlist, early sign-off on the placed DEF, the floorplan check and the own
 # checks' failures on their bad inputs.
@@ -521,10 +521,12 @@ ci:
 ci-model:
 	cd model && python3 selftest.py
 
-# The SRAM wrappers' unit tests, then the gated-wrapper test on broken gates
+# The register unit's and the SRAM wrappers' unit tests, the gated-wrapper
+# test on broken gates, and the standard guards' case on the whole estimator
 ci-unit:
-	$(SHELL) tb/unit/run_unit.sh sram sram_gated
+	$(SHELL) tb/unit/run_unit.sh regs sram sram_gated
 	$(SHELL) tb/unit/sram_gate_selftest.sh
+	OUT_DIR=$(CI_BUILD)/smoke $(SHELL) tests/unit/run_smoke.sh case standard
 
 ci-function:
 	signoff run signoff/orris_ce.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_BUILD)/function
