@@ -481,14 +481,14 @@ eco2-checks: eco2-synth
 # the sign-off command on both layouts and the project's own checks on both.
 # The two runs go side by side, which took up to 45 GB of the machine's
 # 47 GB in release 3.2's runs S16 and N2. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from the ECO 2 copy's run, the release being signed off.
+# runs/signoff.csv from both runs, after a change that moves their figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := build/signoff/logs
 
 .PHONY: signoff
 signoff: layout handoff eco2 eco2-handoff
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	signoff run signoff/orris_ce.toml --out build/signoff/orris_ce \
+	signoff run signoff/orris_ce.toml --out build/signoff/orris_ce $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_LOGS)/orris_ce.log 2>&1 & plain=$$!; \
 	signoff run signoff/orris_ce_eco2.toml --out build/signoff/orris_ce_eco2 $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_LOGS)/orris_ce_eco2.log 2>&1 & patched=$$!; \
