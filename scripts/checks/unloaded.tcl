@@ -99,8 +99,8 @@ proc unit_path {inst} {
 
 # ---------------------------------------------------------------- offenders
 # Ties and antenna diodes have no load by design, and neither have the
-# buffers that the router's antenna repair puts on a long net in place of
-# diodes (antload<N>), which are counted apart. A change's list adds the
+# buffers and inverters that the router's antenna repair puts on a long net
+# in place of diodes (antload<N>), which are counted apart. A change's list adds the
 # cells that it freed, set aside where they drive no load, and its used
 # spares, which are judged as function cells.
 set checked 0
@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
     if {!([is_function_cell $inst] || $used_spare) || [regexp {__(conb|diode)_\d+$} $master]} {
         continue
     }
-    if {[regexp {^antload\d+$} [clean_name [$inst getName]]] && [regexp {__buf_\d+$} $master]
+    if {[regexp {^antload\d+$} [clean_name [$inst getName]]] && [regexp {__(clk)?(buf|inv)_\d+$} $master]
             && ![drives_load $inst]} {
         incr antenna_loads
         continue
@@ -165,13 +165,13 @@ if {$changed} {
 
 # ---------------------------------------------------------------- verdict
 set met [expr {[llength $offenders] == 0 && [llength $stale] == 0}]
-puts "  antenna load buffers of the router, set aside: $antenna_loads"
+puts "  antenna loads of the router, set aside: $antenna_loads"
 if {$changed} {
     puts "  cells freed by the change, set aside: [llength $freed_cells]"
-    puts [format "unloaded %s %d of %d function cells and used spares drive no load (ties, antenna diodes and load buffers, unused spares, fill, tap and decap aside), %d freed cells set aside, %d freed entries stale" \
+    puts [format "unloaded %s %d of %d function cells and used spares drive no load (ties, antenna diodes and loads, unused spares, fill, tap and decap aside), %d freed cells set aside, %d freed entries stale" \
         [expr {$met ? "PASS" : "FAIL"}] [llength $offenders] $checked [llength $freed_cells] [llength $stale]]
     exit [expr {!$met}]
 }
-puts [format "unloaded %s %d of %d function cells drive no load (ties, antenna diodes and load buffers, spares, fill, tap and decap aside)" \
+puts [format "unloaded %s %d of %d function cells drive no load (ties, antenna diodes and loads, spares, fill, tap and decap aside)" \
     [expr {$met ? "PASS" : "FAIL"}] [llength $offenders] $checked]
 exit [expr {!$met}]
