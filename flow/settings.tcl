@@ -147,7 +147,12 @@ set clock_library   sky130_fd_sc_hd__ss_100C_1v60
 set clock_buffers   {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
                      sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
-set clock_max_skew  0.20
+# Skew limit of the builder. At 0.20 ns the reserve that it keeps for
+# routing (395 to 462 ps) took up the whole limit, and on release 3.3's
+# ECO 2 copy it built a deep tree (1,507 buffers, 19 levels) that drew
+# 1.8 mW more clock power and read no less skew at sign-off than the one
+# built to 0.30
+set clock_max_skew  0.30
 # Slew at the register clock pins, slow corner. The typical corner, where
 # 150 ps is the limit, reads about 0.7 times the slow corner's slew.
 set clock_max_slew  0.19
