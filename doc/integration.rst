@@ -12,13 +12,14 @@ This note gives what chip integration needs beyond those. Release 3.0 is
 the 100 MHz grade: ``core_clk`` runs at 10.0 ns, and every other clock,
 every port budget and every latency in core cycles are those of the 80 MHz
 releases, so the block also serves the 80 MHz use at 12.5 ns. Release 3.1
-adds spare cells for changes in metal alone (section 10), and release 3.2
+adds spare cells for changes in metal alone (section 10), release 3.2
 (ECO 2) the tracking restart, made from those spares in metal alone
-(section 11). The power of section 4.2 and the clock latencies of section
-5 are release 3.1's (runs S15, H8 and P35). Release 3.2 draws 71.65 mW on
-the workload at tt at 10 ns (run N2, 71.62 mW in release 3.1), and its
-``core_clk`` latency at ss is 4.58 ns with 0.380 ns of skew, by sign-off's
-figures; its hand-off check is run H10. The port timing
+(section 12), and release 3.3 is a new layout of it with the register
+port's core-reset repair and the standard's PN generators (section 11).
+The power at tt and the clock latencies of sections 4.2 and 5 are release
+3.3's (run N5); its hand-off check is run H12. The slow and fast power
+rows and the 12.5 ns column of section 4.2 are release 3.1's (runs S15,
+H8 and P35) and were not measured again. The port timing
 figures of section 7 are release 3.0's (run H7) and were not written again
 for release 3.1, whose hand-off check (run H8) timed its own views.
 The other figures come from the final layout of run S3 (release 1.0), its
@@ -165,12 +166,14 @@ the block.
 ---------
 
 The power on the workload (the testbench's ``workload`` run, activity
-recorded by the sign-off run) is given below for release 3.1 at 10 ns. The
+recorded by the sign-off run) is given below at 10 ns, at tt for release
+3.3 and at ss and ff for release 3.1. The
 workload plays frames in real time, so the clock sets only the power of
 what is clocked in every cycle. The kit gives no power view of the SRAMs
 beyond their typical Liberty, so 5 mW is assumed for each of the seven
 macros on top of it, which is the assumption of the sign-off limits. The
-typical row is the sign-off figure of run S15. The slow and fast rows were
+typical row is the sign-off figure of run N5 (release 3.3). The slow and
+fast rows, of release 3.1, were
 computed with OpenROAD's ``report_power`` on the routed netlist, the
 corner's SPEF and the activity of run S15
 (``scripts/handoff/corner_power.tcl``, run H8, which reads 71.73 mW at tt
@@ -181,26 +184,28 @@ at every corner, because no other exists.
 Corner         Standard cells  SRAMs            Total       Source
 =============  ==============  ===============  ==========  ===================================
 ss_100C_1v60   28.73 mW        36.84 mW         65.58 mW    report_power, activity of run S15
-tt_025C_1v80   34.76 mW        36.86 mW         71.62 mW    sign-off, run S15
+tt_025C_1v80   33.17 mW        36.86 mW         70.04 mW    sign-off, run N5
 ff_n40C_1v95   39.66 mW        36.84 mW         76.50 mW    report_power, activity of run S15
 =============  ==============  ===============  ==========  ===================================
 
-The power at the two periods, both on the typical corner and the same
-layout, is listed below. The 12.5 ns figure is a run of the sign-off
-command's power check with the core clock and the workload at 12.5 ns
-(``make power-80mhz``, run P35).
+The power at the two periods, both on the typical corner, is listed
+below for release 3.3 at 10 ns and release 3.1 at both. The 12.5 ns figure
+is a run of the sign-off command's power check with the core clock and the
+workload at 12.5 ns (``make power-80mhz``, run P35), which was not run on
+release 3.3.
 
-================================  ===========  =============
-Part                              10 ns (S15)  12.5 ns (P35)
-================================  ===========  =============
-Clock tree, gates and root muxes  15.07 mW     12.53 mW
-Flip-flops                        15.32 mW     13.17 mW
-Logic                             4.37 mW      4.37 mW
-SRAMs, Liberty and assumed        36.86 mW     36.86 mW
-Total                             71.62 mW     66.92 mW
-================================  ===========  =============
+================================  ===========  ===========  =============
+Part                              3.3, 10 ns   3.1, 10 ns   3.1, 12.5 ns
+                                  (N5)         (S15)        (P35)
+================================  ===========  ===========  =============
+Clock tree, gates and root muxes  13.70 mW     15.07 mW     12.53 mW
+Flip-flops                        15.32 mW     15.32 mW     13.17 mW
+Logic                             4.16 mW      4.37 mW      4.37 mW
+SRAMs, Liberty and assumed        36.86 mW     36.86 mW     36.86 mW
+Total                             70.04 mW     71.62 mW     66.92 mW
+================================  ===========  ===========  =============
 
-The static IR drop of run S15 at that power is 0.488 mV (0.027%) on the
+The static IR drop of runs S15 and N5 is 0.488 mV (0.027%) on the
 worse rail, against the specification's 3% per rail (run S3 of release 1.0
 had 0.823 mV on ``VDD``, worst at ``u_gram``, and 0.762 mV on ``VSS``). The
 analysis feeds every met5 strap at its pins. The drop of the top level's
@@ -218,14 +223,14 @@ flip-flop at 20 MHz.
 ==============  ===========  ========================  ===========================================
 Clock           Frequency    Setup, hold uncertainty   Mean latency to the registers, ss / tt / ff
 ==============  ===========  ========================  ===========================================
-``core_clk``    100 MHz      0.30 ns, 0.05 ns          4.574 / 2.535 / 1.686 ns
-``smp_clk``     30.24 MHz    0.992 ns, 0.05 ns         3.034 / 1.669 / 1.118 ns
-``reg_clk``     25 MHz       1.2 ns, 0.05 ns           1.220 / 0.667 / 0.445 ns
-``core_clk``,   20 MHz       1.5 ns, 0.05 ns           4.564 / 2.529 / 1.682 ns
+``core_clk``    100 MHz      0.30 ns, 0.05 ns          4.921 / 2.723 / 1.801 ns
+``smp_clk``     30.24 MHz    0.992 ns, 0.05 ns         3.420 / 1.880 / 1.246 ns
+``reg_clk``     25 MHz       1.2 ns, 0.05 ns           1.260 / 0.691 / 0.462 ns
+``core_clk``,   20 MHz       1.5 ns, 0.05 ns           4.921 / 2.723 / 1.801 ns
 shift
 ==============  ===========  ========================  ===========================================
 
-The latencies are those of run S15's sign-off (release 3.1), from the
+The latencies are those of run N5's sign-off (release 3.3), from the
 clock pin to the arrival at the flip-flops. The same block runs ``core_clk`` at
 12.5 ns for the 80 MHz use, with the same latencies. Each Liberty view contains its mode's
 latency in its arcs.
@@ -472,13 +477,45 @@ A metal-only change is made as follows.
    table that keeps the base layers, and by the equivalence of its netlist
    with the changed RTL.
 
-Release 3.2 (ECO 2, section 11) was made this way, and its flow
-(``make eco2``, the specification's section 14.7) serves as the pattern for
-a later change. The own spare and unloaded checks take the change's list
+Release 3.2 (ECO 2, section 12) was made this way, and its flow (the
+specification's section 14.7, whose scripts run at the commit that the
+README names) serves as the pattern for a later change. The own spare and unloaded checks take the change's list
 of used spares and freed cells (specification section 14.6), and the
 hand-off spare list marks each used cell with its role.
 
-11 Changes in release 3.2
+11 Changes in release 3.3
+=========================
+
+Release 3.3 is a new layout of release 3.2's design, made by every layout
+stage from synthesis on, with two repairs. It keeps the outline, pins, grid,
+ports, clocks, modes and port budgets, and ID still reads 0x4F43_4502. Every
+cell, the clock tree, the spare groups and the routing are new, so a top
+level reads release 3.3's hand-off views (``make eco2-handoff``, written to
+``build/eco2/handoff/``) and times again with them. The differences seen by a
+top level are listed below.
+
+========================================  ==========================================
+Item                                      Release 3.3 against release 3.2
+========================================  ==========================================
+``reg_ack`` in a core reset               low from the third ``reg_clk`` edge and
+                                          falls if high; a request still high is
+                                          issued again after the reset (Orris-CE
+                                          interface, sections 7.1 and 7.2)
+PN chips                                  the generators of GB 20600-2006; the
+                                          standard's phase-zero header needs
+                                          SEED420 0x0D and SEED945 0x063
+Streams                                   change with the chips for every seed
+Spare cells                               1,298 in 71 groups, none used;
+                                          ``orris_ce.spares.txt`` lists them
+Power, workload, tt, 10 ns                70.04 mW (release 3.2: 71.65 mW)
+``core_clk`` latency / skew, ss           4.92 / 0.492 ns (release 3.2: 4.58 /
+                                          0.380 ns)
+========================================  ==========================================
+
+A receiver that matched release 3.2's chips to its own guard generator
+must use the standard's guard, which the release 3.3 block now matches.
+
+12 Changes in release 3.2
 =========================
 
 Release 3.2 is a metal revision of release 3.1 (ECO 2). Every cell, its
@@ -513,7 +550,7 @@ The routing of the change's nets is new, so a top level reads release
 ``build/eco2/handoff/``) and times again with them. The GDS differs from
 release 3.1's on the layers listed above alone.
 
-12 Changes from release 3.0
+13 Changes from release 3.0
 ===========================
 
 Release 3.1 keeps release 3.0's function, ports, pins, outline, grid,

@@ -24,10 +24,13 @@ reads 0x4F43_4502 (release 3.1: 0x4F43_4501). The timing in core cycles is
 given in the Orris-CE specification, section 8.4, and the outcome at the
 ports in the Orris-CE interface, sections 4 to 6 and 10.
 
-The released design's files stay as they are, so that make rebuilds its
-database. The change is the patch ``eco2.patch``, which make applies to a
-copy. It was written with ``git diff`` from an edited copy of the release,
-under a banner that ``patch`` and ``git apply`` skip.
+The design's files stay without the restart, and the top-level testbench
+that judges them stays as it is locked. The change is the patch
+``eco2.patch``, which make applies to a copy. It was written with ``git
+diff`` from an edited copy of the sources, under a banner that ``patch`` and
+``git apply`` skip. Release 3.2 made the change in metal on release 3.1's
+layout (section 6). Since release 3.3 the patched copy is the released
+design and is laid out in a full run of the layout stages.
 
 2 Contents of the patch
 =======================
@@ -149,6 +152,10 @@ testbench, whose expected ID is the new one.
 
 4 Results
 =========
+
+The figures of this section are release 3.2's, from the runs of the patch
+on release 3.1's sources. Release 3.3's runs of the copy are given in the
+run record of release 3.3.
 
 The targets eco2-src, eco2-restart and eco2-restart-released were run in a
 clean clone of release 3.1 with ``build/`` linked to a folder of its own.
@@ -277,9 +284,18 @@ clear is covered by the register unit testbench alone.
 6 Layout
 ========
 
-The layout part makes the change in metal alone on release 3.1's routed
-layout, as the Orris-CE specification, section 14.7, gives it. Its files
-are listed below.
+Since release 3.3 the patched copy is synthesized and laid out by the same
+stages as the design without the patch, into ``build/eco2/flow``. The top
+Makefile's targets ``eco2``, ``eco2-layout``, ``eco2-equivalence``,
+``eco2-handoff`` and ``eco2-checks`` build and judge it, and ``make
+signoff`` runs the sign-off command on both layouts side by side with
+``signoff/orris_ce_eco2.toml`` for the copy.
+
+Release 3.2 made the change in metal alone on release 3.1's routed layout,
+as the Orris-CE specification, section 14.7, gives it. Its files stay in
+the tree, outside the build and CI, and run at commit b1652e1, whose ``make
+signoff`` builds release 3.1 and the metal change and judges both. They are
+listed below.
 
 ==================================  ==================================================
 File                                Content
@@ -289,13 +305,15 @@ File                                Content
 ``scripts/eco/eco2_map.py``         maps the gates onto spares in reach, adds repeaters
 ``flow/eco2.tcl``                   rewires the spares, picks the flip-flops' clock
                                     leaves, unroutes the changed nets
+``flow/eco2_settings.tcl``          the metal change's settings
 ``flow/eco2_route.tcl``             routes them with every other net held
 ``scripts/eco/splice_routes.py``    splices their wiring into the patched DEF
 ``flow/eco2_finish.tcl``            checks and saves the layout, writes its netlist
-``signoff/orris_ce_eco2.toml``      sign-off of the ECO's layout with the frozen table
+``scripts/eco/draw_eco2.tcl``       the change's pictures
+``scripts/eco/mask_diff.py``        the GDS layers that the change altered
+``scripts/eco/changed_logic.py``    the end points that the patched RTL changes
 ==================================  ==================================================
 
-The top Makefile's targets ``eco2``, ``eco2-layout``, ``eco2-equivalence``,
-``eco2-handoff``, ``eco2-checks``, ``eco2-masks`` and ``eco2-changed`` build
-and judge it, and ``make signoff`` runs the sign-off command on release 3.1
-and on the ECO side by side. The runs are recorded in ``runs/21_eco2.rst``.
+At that commit ``signoff/orris_ce_eco2.toml`` holds the frozen table and
+the metal change's goals, and the runs are recorded in
+``runs/21_eco2.rst`` and ``runs/22_release_3_2.rst``.

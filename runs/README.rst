@@ -697,6 +697,146 @@ without taps, fill and decap.
      - 0 (router)
      - 82,438
      - 22_release_3_2
+   * - F35
+     - 600c5ff
+     - design without the patch, to GDS
+     - +0.021
+     - 0
+     - +0.102
+     - 0
+     - 0 (router)
+     - —
+     - 24_release_3_3
+   * - F36
+     - 600c5ff
+     - ECO 2 copy, full run, to GDS
+     - +0.071
+     - 0
+     - +0.091
+     - 0
+     - 0 (router)
+     - —
+     - 24_release_3_3
+   * - S17
+     - 3ea0ae3
+     - F35's layout, ``make signoff`` in a clean checkout
+     - +0.137
+     - 0
+     - +0.094
+     - 0
+     - 0 (deck)
+     - 80,229
+     - 24_release_3_3
+   * - N4
+     - 3ea0ae3
+     - F36's layout, the same ``make signoff``; failed the power goal
+     - +0.255
+     - 0
+     - +0.101
+     - 0
+     - 0 (deck)
+     - 85,609
+     - 24_release_3_3
+   * - F37
+     - ebc7736 +
+     - copy, builder's skew limit 0.30 ns (P36)
+     - +0.131 (S)
+     - 0
+     - +0.115 (S)
+     - 0
+     - 0 (router)
+     - —
+     - 24_release_3_3
+   * - F38
+     - ebc7736 +
+     - copy, no early-branch delays (P37)
+     - +0.234 (S)
+     - 0
+     - +0.097 (S)
+     - 0
+     - 0 (router)
+     - —
+     - 24_release_3_3
+   * - F39
+     - ebc7736 +
+     - copy, denser spare rows (P38)
+     - +0.236 (S)
+     - 0
+     - +0.113 (S)
+     - 0
+     - 0 (router)
+     - —
+     - 24_release_3_3
+   * - F40
+     - ebc7736 +
+     - no patch, limit 0.30 ns (P39)
+     - +0.100 (S)
+     - 0
+     - +0.104 (S)
+     - 0
+     - 0 (router)
+     - —
+     - 24_release_3_3
+   * - F41
+     - ebc7736 +
+     - copy, limit 0.30 ns and denser rows (P40)
+     - +0.178 (S)
+     - 0
+     - +0.105 (S)
+     - 0
+     - 0 (router)
+     - —
+     - 24_release_3_3
+   * - F42
+     - ebc7736 +
+     - no patch, limit 0.30 ns and denser rows (P41)
+     - +0.178 (S)
+     - 0
+     - +0.102 (S)
+     - 0
+     - 0 (router)
+     - —
+     - 24_release_3_3
+   * - F43
+     - ebc7736 +
+     - copy, limit 0.30 ns, early limit 0.10 ns (P42)
+     - +0.138 (S)
+     - 0
+     - +0.109 (S)
+     - 0
+     - 0 (router)
+     - —
+     - 24_release_3_3
+   * - F44
+     - ebc7736 +
+     - no patch, limit 0.30 ns, early limit 0.10 ns (P43)
+     - +0.094 (S)
+     - 0
+     - +0.108 (S)
+     - 0
+     - 0 (router)
+     - —
+     - 24_release_3_3
+   * - S18
+     - fd9bd4b
+     - release 3.3's design without the patch, ``make signoff`` in a clean checkout
+     - +0.100
+     - 0
+     - +0.104
+     - 0
+     - 0 (deck)
+     - 80,985
+     - 24_release_3_3
+   * - N5
+     - fd9bd4b
+     - ECO 2 copy, release 3.3, the same ``make signoff``
+     - +0.131
+     - 0
+     - +0.114
+     - 0
+     - 0 (deck)
+     - 81,911
+     - 24_release_3_3
 
 Partial runs P1 to P4 (``--only`` runs of the bench and the mutants) are
 listed in ``07_mutants_and_bench.rst``, and P5 and P6 (``--record`` runs
@@ -741,9 +881,9 @@ ECO 1's, of run E5, in release 1.2's. Release 2.0's own checks (run C2)
 and hand-off (run H6) are listed in ``16_release_2_0.rst``, and release
 3.0's (runs C4, H7 and the 12.5 ns power run P11) in
 ``18_release_3_0.rst``. Release 3.1's runs S14 and S15 are recorded in
-``20_release_3_1.rst``, and the layout picture, the tree's and the spare
-groups' (``spares.png``, ``make spare-picture``) are of run S15's layout
-(release 3.1).
+``20_release_3_1.rst``, and the spare groups' picture (``spares.png``,
+``make spare-picture``) is of run S15's layout (release 3.1); release
+3.1's layout and tree pictures are kept in commit b1652e1.
 
 Runs K1 to K5 are ECO 2's stage runs on release 3.1's routed layout, each
 judged by the stage's own extraction; K1 stopped before routing, on the
@@ -770,3 +910,18 @@ patched RTL (``make eco2-broken``), and N3 the sign-off command's design,
 bench and mutants checks of the patched copy, all recorded in
 ``23_bench_restart.rst``. They judge no layout, so the table above has no
 row for them.
+
+Release 3.3's runs are recorded in ``24_release_3_3.rst``. F35 and F36 are
+the first full runs of the design without the patch and of the ECO 2 copy
+in the working folder, and S17 and N4 their first sign-off in a clean
+checkout, with the own checks C10 and C11. F37 to F44 are the attempts on
+the clock tree, each on its own worktree and judged by sign-off's
+parasitics, slack, clocks and power (partial runs P36 to P43, slacks
+marked (S)). S18 and N5 are the release run of commit fd9bd4b, with the own
+checks C12 and C13 and the hand-off runs H11 and H12; their layouts equal
+F40's and F37's. Cells in this group are sign-off's placed cells, taps
+and fill apart. Run U1 is ``model/quality.py`` on the repaired model, W3
+the patched copy's sweep over seeds 1 to 60 in Verilator, and X1 a sweep
+of the locked testbench's reset and register runs over seeds 101 to 160;
+they judge no layout. The pictures ``layout.png`` and ``tree.png`` are of
+N5's layout, ``spares.png`` of release 3.1's.
