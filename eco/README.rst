@@ -16,8 +16,9 @@ ECO 2 adds a tracking restart. A CTRL write with bit 3 set (write-only,
 reads 0) sets ``restart_pending``, which STATUS bit 4 shows. From then on no
 new window is accepted. The windows already accepted run and stream with the
 old state, and when the sequencer is idle and no bank is in use it clears
-``u_gain`` and ``u_prior`` with the 256-cycle clear that follows a core
-reset. Windows are accepted again one core cycle after the clear ends. The registers, the
+``u_gain`` and ``u_prior`` with the clear that follows a core reset
+(STATUS.clearing, the Orris-CE interface, section 4.3). Windows are
+accepted again one core cycle after the clear ends. The registers, the
 counters and the capture unit's mode keep their values, so the first frame
 after the clear streams what the same window streams after a core reset. ID
 reads 0x4F43_4502 (release 3.1: 0x4F43_4501). The timing in core cycles is
