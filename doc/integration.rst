@@ -16,10 +16,9 @@ adds spare cells for changes in metal alone (section 10), release 3.2
 (ECO 2) the tracking restart, made from those spares in metal alone
 (section 12), and release 3.3 is a new layout of it with the register
 port's core-reset repair and the standard's PN generators (section 11).
-The power at tt and the clock latencies of sections 4.2 and 5 are release
-3.3's (run N5); its hand-off check is run H12. The slow and fast power
-rows and the 12.5 ns column of section 4.2 are release 3.1's (runs S15,
-H8 and P35) and were not measured again. The port timing
+The power and the clock latencies of sections 4.2 and 5 are release
+3.3's (runs N5 and H12, its hand-off check). The 12.5 ns column of section
+4.2 is release 3.1's (runs S15 and P35) and was not measured again. The port timing
 figures of section 7 are release 3.0's (run H7) and were not written again
 for release 3.1, whose hand-off check (run H8) timed its own views.
 The other figures come from the final layout of run S3 (release 1.0), its
@@ -166,26 +165,24 @@ the block.
 ---------
 
 The power on the workload (the testbench's ``workload`` run, activity
-recorded by the sign-off run) is given below at 10 ns, at tt for release
-3.3 and at ss and ff for release 3.1. The
+recorded by the sign-off run) is given below for release 3.3 at 10 ns. The
 workload plays frames in real time, so the clock sets only the power of
 what is clocked in every cycle. The kit gives no power view of the SRAMs
 beyond their typical Liberty, so 5 mW is assumed for each of the seven
 macros on top of it, which is the assumption of the sign-off limits. The
-typical row is the sign-off figure of run N5 (release 3.3). The slow and
-fast rows, of release 3.1, were
+typical row is the sign-off figure of run N5. The slow and fast rows were
 computed with OpenROAD's ``report_power`` on the routed netlist, the
-corner's SPEF and the activity of run S15
-(``scripts/handoff/corner_power.tcl``, run H8, which reads 71.73 mW at tt
-against sign-off's 71.62 mW), and the SRAM figure there is the typical one
+corner's SPEF and the activity of run N5
+(``scripts/handoff/corner_power.tcl``, run H12, which reads 70.17 mW at tt
+against sign-off's 70.04 mW), and the SRAM figure there is the typical one
 at every corner, because no other exists.
 
 =============  ==============  ===============  ==========  ===================================
 Corner         Standard cells  SRAMs            Total       Source
 =============  ==============  ===============  ==========  ===================================
-ss_100C_1v60   28.73 mW        36.84 mW         65.58 mW    report_power, activity of run S15
+ss_100C_1v60   27.41 mW        36.84 mW         64.26 mW    report_power, activity of run N5
 tt_025C_1v80   33.17 mW        36.86 mW         70.04 mW    sign-off, run N5
-ff_n40C_1v95   39.66 mW        36.84 mW         76.50 mW    report_power, activity of run S15
+ff_n40C_1v95   37.87 mW        36.84 mW         74.71 mW    report_power, activity of run N5
 =============  ==============  ===============  ==========  ===================================
 
 The power at the two periods, both on the typical corner, is listed

@@ -262,6 +262,12 @@ repair raised with ``antload7``. The design without the patch is not
 released, so this was not repaired, and it is listed in
 ``signoff/pending``. The figures of both layouts are given in the README.
 
+H11 and H12 ended ``handoff PASS 14 items`` each. H12's power note gives
+64.26 mW at ss, 70.17 mW at tt and 74.71 mW at ff (``report_power`` with
+N5's activity, the SRAMs' assumption added). ``.ci/run`` in a clean clone
+of commit fd9bd4b with an empty HOME ended ``9 passed, 0 failed`` in 16 min
+21 s.
+
 6 Not run and weaknesses
 ========================
 
