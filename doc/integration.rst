@@ -602,7 +602,7 @@ at 0xFF00, and gated the clock of each SRAM port by its chip select and
 three register banks by their own enables. A word held on an SRAM read
 output is lost during scan shift, as before.
 
-13 Estimates
+14 Estimates
 ============
 
 The SRAMs have a typical-corner Liberty only. Every timing figure on an SRAM
@@ -610,7 +610,7 @@ path therefore uses the typical view with a 10% derate at every corner, and
 is an estimate, and so is the power and IR drop of section 4, which includes
 the SRAMs' typical power and the 5 mW assumption for each.
 
-14 Not run for the hand-off
+15 Not run for the hand-off
 ===========================
 
 The following were not run, so the hand-off gives no result for them.
