@@ -9,6 +9,41 @@ load_routed_stage 9_finish
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
+# Clock nets with a pin over the given slew at the slow scenes, as a dict of
+# net name to its worst pin's slew and that pin. A pin's net is the one that
+# it drives or is driven by, so the net's driver is the cell to size.
+proc clock_slew_nets {limit} {
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin]} {
+            continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $limit} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set name [get_full_name $net]
+        if {![dict exists $nets $name] || $slew > [lindex [dict get $nets $name] 0]} {
+            dict set nets $name [list $slew [get_full_name $pin]]
+        }
+    }
+    return $nets
+}
+
+# The cell that drives a net, or an empty string for a port or no driver
+proc net_driver {name} {
+    foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+        if {[get_property $pin direction] eq "output"} {
+            return [get_cells -of_objects $pin]
+        }
+    }
+    return ""
+}
+
 # ---------------------------------------------------------------- timing on extracted wires
 report_extracted_timing 10_eco_before
 
@@ -21,6 +56,24 @@ foreach scene [get_scenes] {
     if {[worst_slack -min -scene $name] < $eco_hold_slack} {
         lappend misses "$name hold"
     }
+}
+
+# ---------------------------------------------------------------- clock-tree slew
+# The tree is built to $clock_build_slew, 90% of the SDC's clock-path
+# limit, but the router's antenna repair hangs load cells on clock nets after
+# it. A clock net with a pin over the build slew on these extracted wires
+# gets a larger clock buffer as its driver (run F45: antload7 on a trunk net
+# behind the spare clock gate read 0.370 ns here and 0.424 ns on sign-off's
+# extraction, and 0.241 ns there once its driver was a clkbuf_8). Sign-off's
+# extraction reads clock pins of 0.30 ns and more up to 17% slower than these
+# wires, so a pin under the build slew here can still be near the limit
+# there; the own clock-slew check judges on sign-off's parasitics.
+set slow_clock_nets [clock_slew_nets $clock_build_slew]
+dict for {name item} $slow_clock_nets {
+    puts [format "eco: clock net %s %.3f ns at %s, over %.2f ns" $name {*}$item $clock_build_slew]
+}
+if {[dict size $slow_clock_nets] > 0} {
+    lappend misses "[dict size $slow_clock_nets] clock nets over slew"
 }
 
 # ---------------------------------------------------------------- antenna pins
@@ -61,6 +114,46 @@ if {!$repaired} {
     # ------------------------------------------------------------ repair
     remove_fillers
     global_route -start_incremental
+
+    # Each clock net over the build slew gets the next larger clock buffer as
+    # its driver, until the net is within it; a larger input loads the net
+    # above, so the nets are found again after each round. The wires keep
+    # their extracted parasitics until the touched nets are routed again.
+    set sized {}
+    set unsizable [dict create]
+    for {set round 0} {$round < 4 && [dict size $slow_clock_nets] > 0} {incr round} {
+        set changed 0
+        dict for {name item} $slow_clock_nets {
+            set driver [net_driver $name]
+            if {$driver eq ""} {
+                dict set unsizable $name "no driving cell"
+                continue
+            }
+            set master [get_property $driver ref_name]
+            set index [lsearch -exact $clock_buffers $master]
+            if {$index < 0 || $index == [llength $clock_buffers] - 1} {
+                dict set unsizable $name "driver [get_full_name $driver] is $master"
+                continue
+            }
+            set larger [lindex $clock_buffers [expr {$index + 1}]]
+            replace_cell $driver $larger
+            lappend sized "[get_full_name $driver] $master to $larger"
+            incr changed
+        }
+        if {!$changed} {
+            break
+        }
+        set slow_clock_nets [clock_slew_nets $clock_build_slew]
+    }
+    foreach item $sized {
+        puts "eco: clock driver $item"
+    }
+    dict for {name item} $slow_clock_nets {
+        set reason [expr {[dict exists $unsizable $name] ? [dict get $unsizable $name] : "sizing rounds spent"}]
+        puts [format "eco: clock net %s left at %.3f ns at %s: %s" $name {*}$item $reason]
+    }
+    puts "eco: [llength $sized] clock drivers sized, [dict size $slow_clock_nets] clock nets left over $clock_build_slew ns"
+
     repair_timing -setup -setup_margin $eco_setup_slack {*}$repair_setup_narrow
 
     # An end that setup repair leaves short behind a late launch clock gets
@@ -234,4 +327,9 @@ write_verilog -remove_cells [physical_masters] $build_dir/${design_top}_eco.v
 
 if {$repaired} {
     report_extracted_timing 10_eco
+    set slow_clock_nets [clock_slew_nets $clock_build_slew]
+    dict for {name item} $slow_clock_nets {
+        puts [format "eco after: clock net %s %.3f ns at %s, over %.2f ns" $name {*}$item $clock_build_slew]
+    }
+    puts "eco after: [dict size $slow_clock_nets] clock nets over $clock_build_slew ns on the extracted wires"
 }
