@@ -34,6 +34,46 @@ proc clock_slew_nets {limit} {
     return $nets
 }
 
+# A repeater for every load of a clock net, placed halfway in Manhattan
+# distance from the driver's output to the loads' centre, so that either
+# new net has about half the wire. Returns the repeater's name.
+proc insert_clock_repeater {name master} {
+    set block [ord::get_db_block]
+    set driver_pin ""
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+        if {[get_property $pin direction] eq "output"} {
+            set driver_pin $pin
+        } else {
+            lappend loads $pin
+        }
+    }
+    set centre {0 0}
+    foreach pin $loads {
+        lassign [pin_centre $block $pin] x y
+        set centre [list [expr {[lindex $centre 0] + $x}] [expr {[lindex $centre 1] + $y}]]
+    }
+    set count [llength $loads]
+    lassign [pin_centre $block $driver_pin] dx dy
+    set x [expr {round(($dx + [lindex $centre 0] / double($count)) / 2)}]
+    set y [expr {round(($dy + [lindex $centre 1] / double($count)) / 2)}]
+    insert_buffer -buffer_cell $master -load_pins $loads -buffer_name clkrep_eco -net_name clknet_rep_eco
+    set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] \
+        -filter "direction == output"]]
+    set inst [$block findInst [get_full_name $repeater]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    return [get_full_name $repeater]
+}
+
+# Centre of a pin's shape in database units
+proc pin_centre {block pin} {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # The cell that drives a net, or an empty string for a port or no driver
 proc net_driver {name} {
     foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
@@ -61,13 +101,17 @@ foreach scene [get_scenes] {
 # ---------------------------------------------------------------- clock-tree slew
 # The tree is built to $clock_build_slew, 90% of the SDC's clock-path
 # limit, but the router's antenna repair hangs load cells on clock nets after
-# it. A clock net with a pin over the build slew on these extracted wires
-# gets a larger clock buffer as its driver (run F45: antload7 on a trunk net
-# behind the spare clock gate read 0.370 ns here and 0.424 ns on sign-off's
-# extraction, and 0.241 ns there once its driver was a clkbuf_8). Sign-off's
-# extraction reads clock pins of 0.30 ns and more up to 17% slower than these
-# wires, so a pin under the build slew here can still be near the limit
-# there; the own clock-slew check judges on sign-off's parasitics.
+# it, and a trunk net of the builder can be long for one stage. A clock net
+# with a pin over the build slew on these extracted wires gets a larger
+# driver, or a repeater where its driver is the largest clock buffer. Run
+# F45 sized the driver alone: a spare-clock trunk net carrying antload7
+# read 0.370 ns here and 0.424 ns on sign-off's extraction, and 0.241 ns
+# there with a clkbuf_8, but clknet_1_0_0_core_clk, 1.3 mm from a clkbuf_16,
+# read 0.385 ns here and just over 0.40 ns there. With its repeater (run
+# F46) the worst clock pin read 0.359 ns on sign-off's extraction. That
+# extraction reads clock pins of 0.30 ns and more up to 17% slower than
+# these wires, so a pin under the build slew here can still be near the
+# limit there; the own clock-slew check judges on sign-off's parasitics.
 set slow_clock_nets [clock_slew_nets $clock_build_slew]
 dict for {name item} $slow_clock_nets {
     puts [format "eco: clock net %s %.3f ns at %s, over %.2f ns" $name {*}$item $clock_build_slew]
@@ -119,11 +163,19 @@ if {!$repaired} {
     # its driver, until the net is within it; a larger input loads the net
     # above, so the nets are found again after each round. The wires keep
     # their extracted parasitics until the touched nets are routed again.
+    # A net whose driver is already the largest clock buffer has too long a
+    # wire for one stage: its loads get a repeater of that size halfway
+    # along, and its new nets are judged once routed.
     set sized {}
+    set repeated [dict create]
     set unsizable [dict create]
+    set largest [lindex $clock_buffers end]
     for {set round 0} {$round < 4 && [dict size $slow_clock_nets] > 0} {incr round} {
         set changed 0
         dict for {name item} $slow_clock_nets {
+            if {[dict exists $repeated $name]} {
+                continue
+            }
             set driver [net_driver $name]
             if {$driver eq ""} {
                 dict set unsizable $name "no driving cell"
@@ -131,28 +183,46 @@ if {!$repaired} {
             }
             set master [get_property $driver ref_name]
             set index [lsearch -exact $clock_buffers $master]
-            if {$index < 0 || $index == [llength $clock_buffers] - 1} {
+            if {$index < 0} {
                 dict set unsizable $name "driver [get_full_name $driver] is $master"
                 continue
             }
-            set larger [lindex $clock_buffers [expr {$index + 1}]]
-            replace_cell $driver $larger
-            lappend sized "[get_full_name $driver] $master to $larger"
+            if {$master ne $largest} {
+                set larger [lindex $clock_buffers [expr {$index + 1}]]
+                replace_cell $driver $larger
+                lappend sized "[get_full_name $driver] $master to $larger"
+                incr changed
+                continue
+            }
+            set repeater [insert_clock_repeater $name $largest]
+            set load_net [get_full_name [get_nets -of_objects [get_pins $repeater/X]]]
+            dict set repeated $name [list $repeater $load_net]
+            dict set repeated $load_net {}
             incr changed
         }
         if {!$changed} {
             break
         }
-        set slow_clock_nets [clock_slew_nets $clock_build_slew]
+        set slow_clock_nets [dict filter [clock_slew_nets $clock_build_slew] script {name item} {
+            expr {![dict exists $repeated $name]}
+        }]
     }
     foreach item $sized {
         puts "eco: clock driver $item"
+    }
+    set split 0
+    dict for {name item} $repeated {
+        if {[llength $item] == 2} {
+            puts "eco: clock net $name split by repeater [lindex $item 0] ($largest), which drives its loads on [lindex $item 1]"
+            incr split
+        }
     }
     dict for {name item} $slow_clock_nets {
         set reason [expr {[dict exists $unsizable $name] ? [dict get $unsizable $name] : "sizing rounds spent"}]
         puts [format "eco: clock net %s left at %.3f ns at %s: %s" $name {*}$item $reason]
     }
-    puts "eco: [llength $sized] clock drivers sized, [dict size $slow_clock_nets] clock nets left over $clock_build_slew ns"
+    puts "eco: [llength $sized] clock drivers sized, $split clock nets split,\
+        [dict size $slow_clock_nets] clock nets left over $clock_build_slew ns"
 
     repair_timing -setup -setup_margin $eco_setup_slack {*}$repair_setup_narrow
 
