@@ -837,6 +837,76 @@ without taps, fill and decap.
      - 0 (deck)
      - 81,911
      - 24_release_3_3
+   * - F45
+     - cdd6ec4 +
+     - no patch, ECO stage sizes clock drivers (P46)
+     - +0.100 (S)
+     - 0
+     - +0.104 (S)
+     - 0
+     - 0 (router)
+     - —
+     - 25_clock_slew
+   * - S19
+     - b5f2200
+     - design without the patch, ``make signoff`` in a clean checkout
+     - +0.100
+     - 0
+     - +0.104
+     - 0
+     - 0 (deck)
+     - 80,932
+     - 25_clock_slew
+   * - N6
+     - b5f2200
+     - ECO 2 copy, release 3.3, the same ``make signoff``
+     - +0.131
+     - 0
+     - +0.114
+     - 0
+     - 0 (deck)
+     - 81,911
+     - 25_clock_slew
+   * - F46
+     - b5f2200 +
+     - no patch, and a repeater on a long clock net (P47)
+     - +0.019 (S)
+     - 0
+     - +0.103 (S)
+     - 0
+     - 0 (router)
+     - —
+     - 25_clock_slew
+   * - F47
+     - b5f2200 +
+     - no patch, the driver moved in place of a repeater, trial (P48)
+     - +0.237 (S)
+     - 0
+     - +0.058 (S)
+     - 0
+     - 0 (router)
+     - —
+     - 25_clock_slew
+   * - S20
+     - 3c5784a
+     - design without the patch, ``make signoff`` in a clean checkout
+     - +0.019
+     - 0
+     - +0.103
+     - 0
+     - 0 (deck)
+     - 81,386
+     - 25_clock_slew
+   * - N7
+     - 3c5784a
+     - ECO 2 copy, release 3.3, the same ``make signoff``
+     - +0.131
+     - 0
+     - +0.114
+     - 0
+     - 0 (deck)
+     - 81,911
+     - 25_clock_slew
 
 Partial runs P1 to P4 (``--only`` runs of the bench and the mutants) are
 listed in ``07_mutants_and_bench.rst``, and P5 and P6 (``--record`` runs
@@ -925,3 +995,17 @@ the patched copy's sweep over seeds 1 to 60 in Verilator, and X1 a sweep
 of the locked testbench's reset and register runs over seeds 101 to 160;
 they judge no layout. The pictures ``layout.png`` and ``tree.png`` are of
 N5's layout, ``spares.png`` of release 3.1's.
+
+Runs P44 to P48, F45 to F47, S19, N6, S20, N7 and C14 to C20 are recorded
+in ``25_clock_slew.rst``. P44 and P45 are ``--only electrical`` runs on the
+layouts of commit cdd6ec4 built again in the working folder (the design
+without the patch and the copy), and C16 the own clock-slew check of the
+first on P44's parasitics. F45 to F47 are ECO stages of the design without
+the patch from that build's finished layout, each judged by sign-off's
+electrical, slack and clocks checks (P46 to P48, slacks marked (S)) and,
+for F46 and F47, the own clock-slew check (C17, C18). S19 and N6 are the
+release run of commit b5f2200 with the own checks C14 and C15, and S20 and
+N7 that of commit 3c5784a with C19 and C20 and the hand-off runs H13 and
+H14. S19's layout equals F45's and S20's F46's; N6's and N7's equal N5's
+figures. Cells in this group are sign-off's placed cells, taps and fill
+apart.
