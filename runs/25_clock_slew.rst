@@ -172,9 +172,11 @@ and H14's gives release 3.3's 64.26, 70.17 and 74.71 mW, as H12 did.
 ========================
 
 Not run: the release bars (``--release``), the 12.5 ns power of either
-design, ``make formal``, the unit benches and CI on these commits (no RTL,
-testbench or CI step changed), and a second attempt on the skew of the
-design without the patch.
+design, ``make formal`` and the unit benches on these commits (no RTL or
+testbench changed), and a second attempt on the skew of the design
+without the patch. ``.ci/run`` ran in a clean clone of commit a3d038e with
+an empty HOME: 9 passed, 0 failed, in 16 min 43 s; its flow stops at
+detailed placement, before the ECO stage.
 
 - The ECO stage judges clock slew on the flow's own extraction, which read
   clock pins of 0.30 ns and more up to 17% under sign-off's on these
